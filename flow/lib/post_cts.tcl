@@ -7,6 +7,13 @@ estimate_parasitics -placement
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# leaf padding
+# the registers below the clock gates arrive about 80 ps ahead of the SRAM clock pins at
+# the fast corner, which left hold misses on the pool write data that the hold buffers
+# could mend only on the nets shared with the setup-critical picks
+split_branch_registers
+pad_early_leaves
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

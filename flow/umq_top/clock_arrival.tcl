@@ -1,3 +1,5 @@
+source $::env(FLOW_LIB)/clock.tcl
+
 # mean of the slice's early and late insertion delay (rise) in its timing view, in ps
 proc view_latency {corner} {
   set files [lsearch -all -inline $::env([string toupper $corner]_LIB_FILES) *umq_slice_$corner.lib]
@@ -35,10 +37,6 @@ proc slice_pin_arrivals {} {
 proc register_means {} {
   lassign [::clock_arrival::measure core_clk] name pins means
   return [dict map {corner time} $means { expr {$time * 1e12} }]
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
 proc balance_report {} {
