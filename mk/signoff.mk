@@ -23,7 +23,7 @@ ci-flow: slice-ci
 TOP_NETLIST = $(TOP)/1_2_yosys.v
 
 $(TOP_NETLIST): $(wildcard rtl/*.sv) constraints/umq_top.func.sdc flow/umq_top/config.mk $(wildcard flow/umq_top/synth.tcl) $(SYNTH_FILES)
-	$(TOP_ORFS) do-yosys
+	$(TOP_ORFS_IDEAL) do-yosys
 
 ci-early: ci-slice-early ci-top-early
 

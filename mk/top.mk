@@ -1,18 +1,17 @@
 # umq_top
 TOP = $(call results,umq_top)
-TOP_ORFS = $(call orfs,umq_top)
+EARLY_VIEWS = build/umq_top/slice_views
 
 .PHONY: top-synth top-slice-views top-floorplan top-gp top-place top-cts top-grt top-route top-final
 
-# the database takes the slice's LEF and Liberty in as well, so a new view rebuilds it
-TOP_SLICE_VIEWS = $(wildcard build/umq_top/slice_views/umq_slice.lef build/umq_top/slice_views/umq_slice_*.lib)
-
-# stages ahead of the clock tree have an ideal top clock, so they are timed with the
-# slice views written by make top-slice-views, whichever LEF and views the tree then takes
-TOP_ORFS_IDEAL = $(TOP_ORFS) SLICE_LIB_VIEWS=$(CURDIR)/build/umq_top/slice_views
+# stages ahead of the clock tree have an ideal top clock, so they take the slice's early
+# views from its placed database; the clock tree and later stages take the final views of
+# the routed slice, with its clock insertion delay
+TOP_ORFS_IDEAL = $(call orfs,umq_top) SLICE_VIEW_SOURCE=early
+TOP_ORFS = $(call orfs,umq_top) SLICE_VIEW_SOURCE=final
 
 top-synth: $(TOP)/1_synth.odb
-$(TOP)/1_synth.odb: $(wildcard rtl/*.sv) constraints/umq_top.func.sdc flow/umq_top/config.mk flow/umq_top/synth.tcl $(SYNTH_FILES) $(TOP_SLICE_VIEWS)
+$(TOP)/1_synth.odb: $(wildcard rtl/*.sv) constraints/umq_top.func.sdc flow/umq_top/config.mk flow/umq_top/synth.tcl $(SYNTH_FILES) $(EARLY_VIEWS)/umq_slice_fast.lib
 	$(TOP_ORFS_IDEAL) do-yosys do-1_synth
 	@grep -E "cells$$" build/umq_top/reports/asap7/umq_top/base/synth_stat.txt | tail -1
 
@@ -20,11 +19,12 @@ $(TOP)/1_synth.odb: $(wildcard rtl/*.sv) constraints/umq_top.func.sdc flow/umq_t
 # as SLICE_EARLY_DB), until make slice-views writes the final ones from the routed slice
 SLICE_EARLY_DB ?= $(SLICE)/3_place.odb
 SLICE_EARLY_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/umq_slice/config.mk WORK_HOME=$(CURDIR)/build/umq_top/slice_views FLOW_VARIANT=early \
+  DESIGN_CONFIG=$(CURDIR)/flow/umq_slice/config.mk WORK_HOME=$(CURDIR)/$(EARLY_VIEWS) FLOW_VARIANT=early \
   NUM_CORES=$(FLOW_THREADS) RUN_SCRIPT=$(CURDIR)/flow/umq_top/slice_views.tcl \
-  SLICE_DB=$(abspath $(SLICE_EARLY_DB)) VIEW_DIR=$(CURDIR)/build/umq_top/slice_views
+  SLICE_DB=$(abspath $(SLICE_EARLY_DB)) VIEW_DIR=$(CURDIR)/$(EARLY_VIEWS)
 
-top-slice-views:
+top-slice-views: $(EARLY_VIEWS)/umq_slice_fast.lib
+$(EARLY_VIEWS)/umq_slice_fast.lib: $(SLICE_EARLY_DB) flow/umq_top/slice_views.tcl
 	$(SLICE_EARLY_ORFS) run CORNERS=slow RUN_LOG_NAME_STEM=views_slow
 	$(SLICE_EARLY_ORFS) run CORNERS=fast RUN_LOG_NAME_STEM=views_fast
 
@@ -43,7 +43,7 @@ $(TOP)/3_place.odb: $(TOP)/3_3_place_gp.odb
 	$(TOP_ORFS_IDEAL) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 top-cts: $(TOP)/4_cts.odb
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/umq_top/clock.tcl flow/umq_top/post_cts.tcl flow/umq_top/clock_arrival.tcl flow/lib/clock.tcl
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(SLICE)/umq_slice.lef flow/umq_top/clock.tcl flow/umq_top/post_cts.tcl flow/umq_top/clock_arrival.tcl flow/lib/clock.tcl
 	$(TOP_ORFS) do-cts
 
 top-grt: $(TOP)/5_1_grt.odb

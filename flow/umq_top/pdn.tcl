@@ -12,7 +12,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+# the context tables sit 30 um from their nearest ground bump column, so the M8 straps
+# that carry the current across are at the layer's widest and twice as dense as M9 needs
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 12.5 -offset 5.0
 # each M9 strap is centred under a column of bump sites, which alternate between the
 # rails every 25 um from x = 16 um
 add_pdn_stripe -grid core -layer M9 -width 3.2 -spacing 21.8 -pitch 50.0 -offset 13.84 -starts_with POWER
