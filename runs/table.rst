@@ -26,3 +26,5 @@ the stage did not produce the figure.
    "t04", "umq_top", "clock tree", "12,357", "-", "+0.015", "0", "+0.009", "-", "-", ":doc:`t04_top_route`"
    "t05", "umq_top", "GDS and sign-off", "12,720", "1,697.0", "+0.023", "0", "+0.003", "0", "0 (router)", ":doc:`t04_top_route`"
    "f02", "both", "gate simulation from random starts", "-", "-", "-", "-", "-", "-", "-", ":doc:`f02_gatesim`"
+   "s10", "umq_slice", "global route, run 9 (frozen RTL)", "34,899", "-", "-0.008", "-0.008", "-0.013", "0", "-", ":doc:`s04_slice_rebuild`"
+   "s11", "umq_slice", "global route, run 10 (leaf padding)", "34,539", "4,635.9", "+0.018", "0", "+0.010", "0", "-", ":doc:`s04_slice_rebuild`"

@@ -411,6 +411,7 @@ package umq_model_pkg;
       int extra;
       int latency;
       int bound;
+      int expected;
       bit must_see;
       record_t record;
 
@@ -534,20 +535,21 @@ package umq_model_pkg;
         if (latency > bound)
           fail($sformatf("cycle %0d search %h latency %0d exceeds %0d (extra %0d, ahead %0d, extra ahead %0d, other slices %b)",
                          cycle, id, latency, bound, extra, record.ahead, record.extra_ahead, record.others));
-        // a no-match walk with candidates is held to the bound only, since the design ends it at
-        // the last rejection, 3 cycles sooner than the idle figure. One without candidates is
-        // exact unless an insert staged during the walk could have added one
+        // the compare that rejects the last candidate also decides no match, so a no-match walk
+        // costs 3 cycles less than a match behind as many rejections. A no-match is exact only
+        // when no insert staged during the walk could have added a candidate
         if (record.ahead == 0 && record.others == 0 &&
             (status == STATUS_MATCH ||
-             (status == STATUS_MISS && extra == 0 &&
-              last_insert[target] + VISIBLE_AFTER <= longint'(record.accept_cycle)))) begin
+             (status == STATUS_MISS && last_insert[target] + VISIBLE_AFTER <= longint'(record.accept_cycle)))) begin
           exact_checks++;
           if (status == STATUS_MISS)
             exact_misses++;
-          if (latency != IDLE_LATENCY + 3 * extra)
-            fail($sformatf("cycle %0d isolated search %h (%s) latency %0d, expected %0d for %0d extra candidates",
-                           cycle, id, status == STATUS_MATCH ? "match" : "no match", latency,
-                           IDLE_LATENCY + 3 * extra, extra));
+          expected = IDLE_LATENCY + 3 * extra;
+          if (status == STATUS_MISS && extra > 0)
+            expected = expected - 3;
+          if (latency != expected)
+            fail($sformatf("cycle %0d isolated search %h (%s) latency %0d, expected %0d for %0d rejected candidates",
+                           cycle, id, status == STATUS_MATCH ? "match" : "no match", latency, expected, extra));
         end
       end
       for (int i = 0; i < pending[target].size(); i++)

@@ -1554,6 +1554,67 @@ module umq_tb;
     bench_case = "";
   endtask
 
+  localparam int STAGED_GAP = 12;
+
+  // ANY_SOURCE matches alternate between the halves, so that both update engines interleave
+  // their reads, modifies and writes with the inserts of a burst. The probed insert follows
+  // four to six fillers from each queue entry, so that it still waits in the insert queue, a
+  // few entries behind a waiting oldest entry, when its search combines five cycles later
+  task automatic staged_both(int s);
+    logic [15:0] context_id;
+    logic [127:0] targets [6];
+    logic [127:0] probed;
+    logic [127:0] fillers [$];
+    longint base;
+
+    bench_case = "staged_both";
+    context_id = hashed_context(s, 6);
+    for (int lead = 4; lead <= 6; lead++)
+      for (int first_entry = 0; first_entry < 8; first_entry++) begin
+        wait_quiet();
+        kept_source_rows = '0;
+        kept_tag_rows = '0;
+        fillers.delete();
+
+        @(negedge core_clk);
+        for (int i = 0; i < 6; i++) begin
+          targets[i] = keyed_header(context_id);
+          push_insert(targets[i], 0);
+        end
+        wait_inserts_sent();
+        @(negedge core_clk);
+        while ((model.allocated[s] + insert_queue.size()) % 8 != first_entry) begin
+          fillers.push_back(filler_header(context_id));
+          push_insert(fillers[$], 0);
+        end
+        wait_quiet();
+
+        @(negedge core_clk);
+        base = cycle;
+        for (int i = 0; i < 6; i++)
+          push_search(search_of(targets[i], 1, 0));
+        for (int i = 0; i < lead; i++) begin
+          fillers.push_back(filler_header(context_id));
+          push_insert(fillers[$], 0, VISIBLE_AFTER, base + STAGED_GAP);
+        end
+        probed = keyed_header(context_id);
+        push_insert(probed, 1, VISIBLE_AFTER, base + STAGED_GAP);
+        for (int i = 0; i < 3; i++) begin
+          fillers.push_back(filler_header(context_id));
+          push_insert(fillers[$], 0);
+        end
+        wait_quiet();
+
+        @(negedge core_clk);
+        foreach (fillers[i])
+          push_search(search_of(fillers[i], 0, 0));
+        wait_quiet();
+      end
+    kept_source_rows = '0;
+    kept_tag_rows = '0;
+    bench_case = "";
+  endtask
+
   // colliding rows where the older tag has bit 29 set, in one half and across halves
   task automatic tag_bit_collision(int s);
     logic [15:0] context_id;
@@ -1758,6 +1819,7 @@ module umq_tb;
     wait_quiet();
     tag_bit_collision(0);
     staged_pair(0);
+    staged_both(0);
     ring_walk(2);
     model.timing_checks = 0;
 
