@@ -43,6 +43,12 @@ output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
+# slice-level bench, for what the top's merge hides, such as a header on a no-match response
+[[extra_bench]]
+top = "umq_slice_tb"
+files = ["tb/umq_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # SRAMs, with the project's own models
 [[macro]]
 name = "fakeram7_64x256"
