@@ -23,8 +23,9 @@ foreach inst [$block getInsts] {
     set kind logic
   }
   puts $out "$kind [box [$inst getBBox]] [$inst getOrient] [$inst getName]"
-  if {$kind eq "macro"} {
-    set pin [[$inst findITerm clk] getBBox]
+  set clock [$inst findITerm clk]
+  if {$kind eq "macro" && $clock ne "NULL"} {
+    set pin [$clock getBBox]
     set body [$inst getBBox]
     puts $out "pinedge [$pin xMin] [$body yMin] [$pin xMax] [$body yMax]"
   }
