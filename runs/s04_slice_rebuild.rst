@@ -70,6 +70,58 @@ The worst setup paths of run 10 are the search queue head onto the update
 engines' FIFO rows (+17.6 ps, 20 levels) and ``scan_en`` onto the insert
 queue's clock gates.
 
+Run 10 then went through detailed route (51 minutes, no violation, 254,007 um
+of wire and 374,329 vias), GDS and the hardened views, and was signed off in
+full with ``signoff run signoff/umq_slice.toml --record``. The first run
+failed only on the pending rows that its fixes had emptied (slack, IR, scan
+output port buffers, mutants with the slice bench of 2b47737, and the record).
+With those rows removed, the second run ended::
+
+   SIGNOFF PASS umq_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 7, first sign-off
+     - Run 10, sign-off
+   * - setup WNS, func, SS (ps)
+     - -6.952
+     - +0.688
+   * - hold WNS, func, FF (ps)
+     - +4.8
+     - +1.888
+   * - static IR drop
+     - 1.49% (VDD), 1.79% (VSS)
+     - 0.455%
+   * - clock latency and skew, SS (ps)
+     - 244.3 and 34.6
+     - 305.7 and 46.9
+   * - clock power (mW)
+     - not recorded
+     - 6.95
+   * - power at the workload (mW)
+     - 46.5
+     - 49.8
+   * - mutants, all and control
+     - 24 of 30, 18 of 20 (CI at the freeze)
+     - 26 of 30, 19 of 20
+   * - DRC violations
+     - 0
+     - 0
+
+Insertion delay grew by 61 ps and power at the workload by 3.3 mW between the
+two runs, which differ in the padding stages and also in the RTL and grid, so
+the share of the padding was not separated.
+Setup at SS is met with 0.7 ps and hold at FF with 1.9 ps, so the slice has
+no margin left for a later ECO. The mutant bar is met with the slice bench
+counted; by the top-level bench alone, which is what binds at a release, it
+is 25 of 30 (83.3%).
+
+.. figure:: s04_slice_final.png
+
+   The routed slice of run 10.
+
 .. figure:: s04_slice_grt.png
 
    The slice of run 10 at global route.

@@ -28,3 +28,4 @@ the stage did not produce the figure.
    "f02", "both", "gate simulation from random starts", "-", "-", "-", "-", "-", "-", "-", ":doc:`f02_gatesim`"
    "s10", "umq_slice", "global route, run 9 (frozen RTL)", "34,899", "-", "-0.008", "-0.008", "-0.013", "0", "-", ":doc:`s04_slice_rebuild`"
    "s11", "umq_slice", "global route, run 10 (leaf padding)", "34,539", "4,635.9", "+0.018", "0", "+0.010", "0", "-", ":doc:`s04_slice_rebuild`"
+   "s12", "umq_slice", "GDS and sign-off, run 10", "34,539", "4,635.9", "+0.001", "0", "+0.002", "0", "0", ":doc:`s04_slice_rebuild`"
