@@ -4,14 +4,14 @@ EARLY_VIEWS = build/umq_top/slice_views
 
 .PHONY: top-synth top-slice-views top-floorplan top-gp top-place top-cts top-grt top-route top-final
 
-# stages ahead of the clock tree have an ideal top clock, so they take the slice's early
-# views from its placed database; the clock tree and later stages take the final views of
-# the routed slice, with its clock insertion delay
-TOP_ORFS_IDEAL = $(call orfs,umq_top) SLICE_VIEW_SOURCE=early
+# every stage takes the routed slice's LEF and GDS, since the layout must be made with the
+# abstract that the slice is signed off with; stages ahead of the clock tree have an ideal
+# top clock, so they are timed with the early views from the slice's placed database
 TOP_ORFS = $(call orfs,umq_top) SLICE_VIEW_SOURCE=final
+TOP_ORFS_IDEAL = $(TOP_ORFS) SLICE_LIB_VIEWS=$(CURDIR)/$(EARLY_VIEWS)
 
 top-synth: $(TOP)/1_synth.odb
-$(TOP)/1_synth.odb: $(wildcard rtl/*.sv) constraints/umq_top.func.sdc flow/umq_top/config.mk flow/umq_top/synth.tcl $(SYNTH_FILES) $(EARLY_VIEWS)/umq_slice_fast.lib
+$(TOP)/1_synth.odb: $(wildcard rtl/*.sv) constraints/umq_top.func.sdc flow/umq_top/config.mk flow/umq_top/synth.tcl $(SYNTH_FILES) $(EARLY_VIEWS)/umq_slice_fast.lib $(SLICE)/umq_slice.lef
 	$(TOP_ORFS_IDEAL) do-yosys do-1_synth
 	@grep -E "cells$$" build/umq_top/reports/asap7/umq_top/base/synth_stat.txt | tail -1
 
@@ -43,7 +43,7 @@ $(TOP)/3_place.odb: $(TOP)/3_3_place_gp.odb
 	$(TOP_ORFS_IDEAL) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 top-cts: $(TOP)/4_cts.odb
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(SLICE)/umq_slice.lef flow/umq_top/clock.tcl flow/umq_top/post_cts.tcl flow/umq_top/clock_arrival.tcl flow/lib/clock.tcl
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/umq_top/clock.tcl flow/umq_top/post_cts.tcl flow/umq_top/clock_arrival.tcl flow/lib/clock.tcl
 	$(TOP_ORFS) do-cts
 
 top-grt: $(TOP)/5_1_grt.odb

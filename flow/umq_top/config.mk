@@ -39,10 +39,16 @@ export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_swap.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 
 # placement
+# routed wires on the spine give up to 0.39 ns of slew where placement estimates read
+# 0.32 ns, so slew is repaired to 80% of the limit
+export SLEW_MARGIN = 20
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
 
 # clock tree
+# extraction after detailed routing reads hold on the scan paths up to 15 ps worse than
+# global route does, so the top repairs hold with 20 ps of margin
+export HOLD_SLACK_MARGIN = 20
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 

@@ -15,7 +15,7 @@ stitch_scan_chains {
 proc tree_buffer {name input loads x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $output
