@@ -14,3 +14,19 @@ umq_slice,setup_slack_ns,0.000688
 umq_slice,synth_cells,27795
 umq_slice,timed_endpoints,24740
 umq_slice,wire_length_um,254007
+umq_top,bench_match_latency_cycles,9
+umq_top,bench_slice_insert_cycles,4
+umq_top,bench_slice_match_cycles,4
+umq_top,cell_area_um2,1753.38
+umq_top,core_area_um2,100384
+umq_top,die_area_um2,103170
+umq_top,excepted_endpoints,6924
+umq_top,exceptions,18
+umq_top,hold_slack_ns,0.007024
+umq_top,max_delays_ns,1.111
+umq_top,period_ns,1.111
+umq_top,power_mw,216.64
+umq_top,setup_slack_ns,0.027353
+umq_top,synth_cells,9629
+umq_top,timed_endpoints,10738
+umq_top,wire_length_um,259031

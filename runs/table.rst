@@ -29,3 +29,5 @@ the stage did not produce the figure.
    "s10", "umq_slice", "global route, run 9 (frozen RTL)", "34,899", "-", "-0.008", "-0.008", "-0.013", "0", "-", ":doc:`s04_slice_rebuild`"
    "s11", "umq_slice", "global route, run 10 (leaf padding)", "34,539", "4,635.9", "+0.018", "0", "+0.010", "0", "-", ":doc:`s04_slice_rebuild`"
    "s12", "umq_slice", "GDS and sign-off, run 10", "34,539", "4,635.9", "+0.001", "0", "+0.002", "0", "0", ":doc:`s04_slice_rebuild`"
+   "t06", "umq_top", "GDS and sign-off, run 11 (early LEF)", "12,220", "1,642.3", "+0.024", "0", "-0.005", "0", "-", ":doc:`t06_top_rebuild`"
+   "t07", "umq_top", "GDS, run 12", "13,758", "1,753.4", "+0.025", "0", "+0.007", "0", "0 (router)", ":doc:`t06_top_rebuild`"

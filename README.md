@@ -9,45 +9,48 @@ with source and tag hash bitmaps (six SRAMs), and the top holds the context
 table (two SRAMs), steering, the response merge and an AHB-Lite register slave
 on its own clock.
 
-![umq_top routed, with its four slices](runs/t04_top_final.png)
+![umq_top routed, with its four slices](runs/t06_top_final.png)
 
 The specification is in `doc/`: `interface.rst` for ports, registers and
 ordering, `plan.rst` for the design, floorplan, budgets and the RTL freeze,
 `design_review.rst` for the review findings, `model.rst` for the Murphi models.
 Run records are in `runs/` (`runs/table.rst` lists them).
 
-**Not signed off.** Neither level has a SIGNOFF PASS yet. The open items are
-listed below and in `signoff/pending`.
+**Not signed off.** `umq_slice` has a SIGNOFF PASS. `umq_top` does not: its
+slew and static IR drop miss, as listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Each figure names its run (records in `runs/`) and the commit of the RTL and
 flow it was made from. Timing is setup at SS (0.63 V, 100 C) with 5% derates
 and 35 ps uncertainty, and hold at FF, from the `signoff` command unless the
-run says otherwise.
+run says otherwise. The slice figures come from s12 (flow of d914ad3, signed
+off at 1ecec28), the top figures from t07 (flow of fa07f8b).
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Slice insert rate | one per 4 cycles | 4.00 cycles | bench `workload`, a700738 |
-| Slice first-candidate match rate | one per 4 cycles | 4.00 cycles | bench `workload`, a700738 |
-| First-candidate match latency | at most 13 cycles | 9 cycles | bench `workload`, a700738 |
-| Cells per slice | about 26,000 | 27,989 at synthesis, 34,773 routed | s02, s08 |
-| Cells at the top | about 12,000 | 9,635 at synthesis, 12,720 routed | t01, t05 |
-| Macros | 26 | 26 (6 per slice, 2 at the top) | t05 |
-| Slice setup at 1.111 ns | met | -6.952 ps on 3 endpoints (missed) | s08, e4ac027 |
-| Slice hold | met | +4.8 ps | s08, e4ac027 |
-| Top setup and hold, own paths | met | setup and hold met in both modes at every corner (flow: +23.0 ps, +2.8 ps) | t05, dba933f |
-| Flat setup across the levels | met | -58.3 ps at SS on a slice scan output (missed) | own script, 098a6fa |
-| Clock arrival at port registers across levels | within 55.6 ps | 86.5 ps at SS (missed, before the top's final balance) | own script, 098a6fa |
-| Slice starting utilization | 46% | 46.0% | s05, fda355d |
-| Slice aspect ratio | about 1.4:1 | die 159.30 x 114.48 um (1.39) | s08 |
-| Top aspect ratio | about 4:3 | 373.68 x 280.26 um (1.333) | t05 |
-| Channels between slices | at most 12 um | 11.87 um | t03 |
-| SLVT share of cells | at most 25% | slice 6.7%, top 10.1% | s08, t05 |
-| Static IR drop, slice | at most 1% | VDD 1.49%, VSS 1.79% (missed; 0.48% and 0.37% on a rebuilt grid, estimate) | s08, 21a7ec0 |
-| Static IR drop, top | at most 2% | VDD passed, VSS 2.006% (missed) | t05 |
-| Coverage | 90% of lines and branches | top 98.95% and 98.44%, slice 99.47% and 98.67% | f01, dded193 |
-| Mutants | 26 of 30, 14 of 20 in control | slice 24 and 18 (missed; 26 and 19 before the pool write change at a700738), top 28 and 18 at a700738 | CI run, 78c6ab0 |
+| Slice insert rate | one per 4 cycles | 4.00 cycles | bench `workload`, 25ecb85 |
+| Slice first-candidate match rate | one per 4 cycles | 4.00 cycles | bench `workload`, 25ecb85 |
+| First-candidate match latency | at most 13 cycles | 9 cycles | bench `workload`, 25ecb85 |
+| Cells per slice | about 26,000 | 27,795 at synthesis, 34,539 routed | s12 |
+| Cells at the top | about 12,000 | 13,758 routed | t07 |
+| Cells in all levels | about 116,000 | 110,847 logic cells (four slices and the top) | t07 |
+| Macros | 26 | 26 (6 per slice, 2 at the top) | t07 |
+| Slice setup and hold at 1.111 ns | met | +0.688 ps and +1.888 ps | s12 |
+| Top setup and hold, own paths | met | +27.4 ps and +7.0 ps, met in both modes at every corner | t07 |
+| Flat setup and hold across the levels | met | +0.7 ps setup at SS, +1.9 ps hold at FF, in func | own script, t07 |
+| Clock arrival at port registers across levels | within 55.6 ps of the mean | 28.6 ps at most from the mean at SS (57.1 ps from earliest to latest) | own script, t07 |
+| Slice starting utilization | 46% | 46.0% | s12 |
+| Slice aspect ratio | about 1.4:1 | die 158.60 x 113.67 um (1.395) | s12 |
+| Top aspect ratio | about 4:3 | die 370.98 x 278.10 um (1.334) | t07 |
+| Channels between slices | at most 12 um | 11.90 um | t07 |
+| SLVT share of cells | at most 25% | slice 6.4%, top 9.4% | s12, t07 |
+| Static IR drop, slice | at most 1% | 0.455% | s12 |
+| Static IR drop, top | at most 2% | VDD 3.50%, VSS 3.85% at u_slice1 (missed) | t07 |
+| Slew at the top | at most 0.32 ns | 0.389 ns on 13 pins at SS (missed) | t07 |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.3% and 99.3% | s12, t07 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 26 and 19 (25 of 30 by the top-level bench alone), top 29 and 18 | s12, t07 |
+| Power at the workload | reported | slice 49.8 mW (37.5 mW in its SRAMs), whole block 216.6 mW | s12, t07 |
 
 Figures that pass through an SRAM rest on the kit's typical-only SRAM views
 with a 10% derate, so they are estimates.
@@ -61,43 +64,43 @@ Closed:
   section RTL freeze, gives the outline of each level at the freeze). One
   later change, the slice's assertion guard in 7b18fde, follows a gate
   simulation failure.
-- The self-checking testbench: twelve runs pass in about 8 s (`make sim`).
-  `signoff run --only lock,design,bench` passes at both levels, mutants pass
-  at the top, and coverage passes.
-- Both levels placed, routed and taken to GDS. The slice's sign-off passes
-  22 checks, including DRC, LVS, equivalence, crossings and clocks. The top's
-  passes slack in every mode and corner, clocks, LVS and equivalence.
-- Gate simulation from random starts passes at both levels (24 of 24 runs
-  each, `runs/f02_gatesim.rst`), and the top's structure and crossings
-  checks pass on its routed database after the configuration fixes.
-- The project's own checks: four-state reset simulation (`make reset-check`),
-  scan flush through every chain (`make scan-flush-slice`, `scan-flush-top`),
-  Vt mix (`make vt-mix-slice`, `vt-mix-top`), floorplan and placement checks
-  (`make slice-ci`, `top-check-3_place`), flat timing and the clock report
-  across the levels (`make flat-timing`, `clock-levels`). Each is seen to fail
-  on a broken copy (`make reset-check-fault`, `scan-flush-fault`,
+- The self-checking testbench (twelve runs in about 8 s, `make sim`) and a
+  slice bench of the slice's own ports (`tb/umq_slice_tb.sv`), which the
+  slice's sign-off runs as an extra bench. Function checks pass at both
+  levels in CI.
+- `umq_slice`: rebuilt on the frozen RTL and signed off, SIGNOFF PASS with
+  27 checks (`runs/s04_slice_rebuild.rst`), figures recorded in
+  `runs/signoff.csv`.
+- `umq_top`: rebuilt on the signed-off slice (`runs/t06_top_rebuild.rst`).
+  Its sign-off passes 27 checks, among them slack in both modes at every
+  corner, clocks, crossings, structure, equivalence, LVS, DRC, macros, gate
+  simulation, bench, coverage, mutants, levels and power.
+- The project's own checks on both routed levels: four-state reset
+  simulation (`make reset-check`), scan flush through every chain of both
+  levels (`make scan-flush-slice`, `scan-flush-top`), Vt mix (`make vt-mix-slice`,
+  `vt-mix-top`), floorplan and placement checks (`make slice-check`,
+  `top-check-6_final`), flat timing (`make flat-timing`) and the clock
+  report across the levels (`make clock-levels`) all pass. Each is seen to
+  fail on a broken copy (`make reset-check-fault`, `scan-flush-fault`,
   `vt-mix-fault`, `slice-check-fault`, `levels-fault`).
 
 Open (each in `signoff/pending` with its figure):
-- Slice mutants: 24 of 30 caught against the bar of 26, with new survivors in
-  the insert queue's pool write picks that the freeze restructured.
-- Slice setup misses by 6.952 ps on the pool write data. The RTL of that path
-  is restructured at the freeze and the slice is not yet rebuilt on it.
-- Slice IR drop (1.49% and 1.79%). The grid fix is committed and the slice is
-  not yet rebuilt on it.
-- Scan output port buffers at both levels, and a buffer on the top's
-  `test_mode` input (0.67 ns of slew). The slice's stitch now adds its
-  buffers; the top's do not exist yet.
-- Top VSS drop 2.006% at the west context macro.
-- Flat timing across the levels (-58.3 ps on a slice scan output that the top
-  loads with 23.7 fF) and the clock spread across the levels.
-- The top's full sign-off run ended before drc, mutants, levels and record
-  reported, so those four have no verdict at the top.
-- `make signoff` from a clean checkout has not been run to the end: the
-  databases of the first pass were built stage by stage, and the RTL and flow
-  have changed since.
+- Top slew: 13 pins over 0.32 ns at SS, worst 0.389 ns, on buffers that
+  drive the west slices' search and insert pins over the spine. A 20% slew
+  margin in the flow did not reach them. Swapping the 250 drivers of slice
+  pins to SLVT gave 0.332 ns in a trial, which is not in the flow.
+- Top static IR drop: 3.50% (VDD) and 3.85% (VSS) at u_slice1, against 2%.
+  The top's analysis now draws each slice's own power through the top grid.
+  Trials with denser or wider M7 straps reached 3.06% and 3.33% at best.
+- `make signoff` from an empty build folder has not been run to the end. The
+  databases signed off were built by the same make targets stage by stage,
+  in one build folder, with two stages of the top rerun by hand after a
+  stopped run left the flow's log rename behind (`runs/t06_top_rebuild.rst`).
+- The scan flush of the top's final netlist takes about 50 minutes in
+  Icarus.
 - The two ECO revisions are not built.
-- CI takes about 27 minutes, above its 20-minute aim, most of it in mutants.
+- CI takes about 28 minutes (27.5 in the last run), above its 20-minute aim,
+  most of it in mutants.
 
 ## Tools
 
