@@ -108,9 +108,11 @@ failures:
   own power through the top grid, where the first top run counted the slices
   at 0 W. An own trial with the same layer resistances, sources and
   instance powers read the same 3.85% and 3.50%. Twice the M7 straps gave
-  3.33% and 3.06%, and 1.2 um M7 straps gave 3.53% and 3.25%, so the M7
-  straps are not the main resistance. The via stacks from M9 down to the
-  slices' M6 pins were not varied yet.
+  3.33% and 3.06%, and 1.2 um M7 straps gave 3.53% and 3.25%, and full via
+  arrays from M7 onto the slices' M6 pins gave 3.68% and 3.29%, so neither
+  the M7 straps nor those vias are the main resistance. With the slices at
+  0 W the same trial read 1.41% and 1.01%. The slices' own M6 pin straps and
+  the bump pitch above them were not varied yet.
 
 .. figure:: t06_top_final.png
 
