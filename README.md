@@ -92,8 +92,8 @@ Open (each in `signoff/pending` with its figure):
 - Top static IR drop: 3.50% (VDD) and 3.85% (VSS) at u_slice1, against 2%.
   The top's analysis now draws each slice's own power through the top grid.
   Trials with denser or wider M7 straps, or full via arrays onto the slice
-  pins, reached 3.06% and 3.29% at best, against 1.41% with the slices at
-  0 W.
+  pins, reached 3.06% (VDD) and 3.33% (VSS) at best, against 1.01% and
+  1.41% with the slices at 0 W.
 - `make signoff` from an empty build folder has not been run to the end. The
   databases signed off were built by the same make targets stage by stage,
   in one build folder, with two stages of the top rerun by hand after a
