@@ -98,7 +98,7 @@ Open (each in `signoff/pending` with its figure):
   databases signed off were built by the same make targets stage by stage,
   in one build folder, with two stages of the top rerun by hand after a
   stopped run left the flow's log rename behind (`runs/t06_top_rebuild.rst`).
-- The scan flush of the top's final netlist takes about 50 minutes in
+- The scan flush of the top's final netlist takes about 43 minutes in
   Icarus.
 - The two ECO revisions are not built.
 - CI takes about 28 minutes (27.5 in the last run), above its 20-minute aim,
