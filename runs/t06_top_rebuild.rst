@@ -46,6 +46,13 @@ between detailed route and fill. After the repair, ``global_route
 passed 296,000 violations halfway through its first iteration, so the try was
 stopped and the margins above went into a full rebuild instead.
 
+Run 12 was started twice more by hand before it ran through, each time
+after a flow change, and the stopped runs left a detailed route process
+behind. That process renamed the stage's shared log file as it ended, so the
+live run's own rename failed after it had written ``5_2_route.odb``. Fill
+and the route copy were then run with the flow's own targets, and ``make
+top-final`` did the rest.
+
 In run 12 the trunk and leaf padding balanced the top's registers to 8.6 ps
 below the slice registers at SS (467.1 ps through the slice view), with 119
 padding stages and two ahead of the register root. Global route had no
