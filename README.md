@@ -101,7 +101,7 @@ Open (each in `signoff/pending` with its figure):
 - The scan flush of the top's final netlist takes about 43 minutes in
   Icarus.
 - The two ECO revisions are not built.
-- CI takes about 28 minutes (27.5 in the last run), above its 20-minute aim,
+- CI takes about 30 minutes (30.5 in the last run, on 3af9751), above its 20-minute aim,
   most of it in mutants.
 
 ## Tools
