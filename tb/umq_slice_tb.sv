@@ -150,31 +150,19 @@ module umq_slice_tb;
   int last_activity = 0;
   int last_insert = -100;
 
-  function automatic logic [23:0] field_source(logic [127:0] header);
-    return header[SOURCE_LSB +: SOURCE_W];
-  endfunction
-
-  function automatic logic [31:0] field_tag(logic [127:0] header);
-    return header[TAG_LSB +: TAG_W];
-  endfunction
-
-  function automatic logic [15:0] field_context(logic [127:0] header);
-    return header[CONTEXT_LSB +: CONTEXT_W];
-  endfunction
-
   function automatic bit key_matches(search_t request, logic [127:0] header);
-    return field_context(header) == request.context_id &&
-           (request.any_source || field_source(header) == request.source) &&
-           (request.any_tag || field_tag(header) == request.tag);
+    return header_context(header) == request.context_id &&
+           (request.any_source || header_source(header) == request.source) &&
+           (request.any_tag || header_tag(header) == request.tag);
   endfunction
 
   // a header whose rows are the rows that the search reads
   function automatic bit shares_rows(search_t request, logic [127:0] header);
     if (!request.any_source &&
-        hash6_source(field_context(header), field_source(header)) != hash6_source(request.context_id, request.source))
+        hash6_source(header_context(header), header_source(header)) != hash6_source(request.context_id, request.source))
       return 0;
     if (!request.any_tag &&
-        hash6_tag(field_context(header), field_tag(header)) != hash6_tag(request.context_id, request.tag))
+        hash6_tag(header_context(header), header_tag(header)) != hash6_tag(request.context_id, request.tag))
       return 0;
     return 1;
   endfunction
