@@ -47,7 +47,7 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/umq_top/clock.tcl flow/umq_top/post_ct
 	$(TOP_ORFS) do-cts
 
 top-grt: $(TOP)/5_1_grt.odb
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/umq_top/rc.tcl flow/lib/rc.tcl
 	$(TOP_ORFS) do-5_1_grt
 
 top-route: $(TOP)/5_route.odb

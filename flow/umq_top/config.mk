@@ -53,5 +53,6 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 
 # routing
+export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/rc.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
