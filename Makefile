@@ -11,3 +11,4 @@ include mk/check.mk
 include mk/dft.mk
 include mk/levels.mk
 include mk/signoff.mk
+include mk/power.mk

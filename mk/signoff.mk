@@ -43,7 +43,7 @@ signoff: slice-final slice-views top-final
 
 # the project's own checks of what the sign-off command does not measure
 .PHONY: own-checks
-own-checks: reset-check slice-check top-check-6_final scan-flush-slice scan-flush-top vt-mix-slice vt-mix-top flat-timing clock-levels
+own-checks: reset-check slice-check top-check-6_final scan-flush-slice scan-flush-top vt-mix-slice vt-mix-top flat-timing clock-levels ir-top
 
 signoff-slice: slice-final
 	$(SIGNOFF_RUN) signoff/umq_slice.toml --out $(SIGNOFF_OUT)/umq_slice

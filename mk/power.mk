@@ -1,0 +1,22 @@
+POWER_DIR = build/power
+POWER_TOP_DB ?= $(CURDIR)/$(TOP)/6_final.odb
+POWER_IR = python3 scripts/ir_spread.py --db $(POWER_TOP_DB) --config signoff/umq_top.toml \
+  --power $(SIGNOFF_OUT)/umq_top/power/instances.tsv --block umq_slice=$(SIGNOFF_OUT)/umq_slice/report.json
+
+.PHONY: ir-top ir-top-fault
+
+# static drop at the top with each slice's current spread over its M6 supply pins, from
+# the power of both sign-off runs
+ir-top:
+	$(POWER_IR) --out $(POWER_DIR)/ir_top
+
+# the slices' current joined at the centre of their pins must fail the top's share
+ir-top-fault:
+	@mkdir -p $(POWER_DIR)
+	@if $(POWER_IR) --out $(POWER_DIR)/ir_top_lumped --lumped > $(POWER_DIR)/ir_top_lumped.log 2>&1; then \
+	  echo "lumped: the check passed a grid that misses the limit"; exit 1; \
+	elif grep -q '^FAIL VSS: ' $(POWER_DIR)/ir_top_lumped.log; then \
+	  echo "lumped: the check failed as it should: $$(grep -m1 '^FAIL VSS: ' $(POWER_DIR)/ir_top_lumped.log)"; \
+	else \
+	  echo "lumped: the check failed without a figure, see $(POWER_DIR)/ir_top_lumped.log"; exit 1; \
+	fi
