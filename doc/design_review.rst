@@ -146,7 +146,9 @@ exist yet.
        2.7%, above the top's 2% share.
      - Power sources are pad footprints on M9 at a pitch of 50 um for each
        rail.
-     - the ``ir`` check of ``signoff`` at the top
+     - the ``ir`` check of ``signoff`` at the top, and ``make ir-top``, which
+       spreads each slice's current over its pins where that check joins it
+       at one column
    * - DR-15
      - minor
      - Fewer slots to reach 26,000 cells per slice would leave macros partly

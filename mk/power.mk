@@ -3,15 +3,19 @@ POWER_TOP_DB ?= $(CURDIR)/$(TOP)/6_final.odb
 POWER_IR = python3 scripts/ir_spread.py --db $(POWER_TOP_DB) --config signoff/umq_top.toml \
   --power $(SIGNOFF_OUT)/umq_top/power/instances.tsv --block umq_slice=$(SIGNOFF_OUT)/umq_slice/report.json
 
-.PHONY: ir-top ir-top-fault
+.PHONY: ir-top ir-top-fault ir-python
+
+# the solver's own packages, from PyPI when the python at hand lacks them
+ir-python:
+	@python3 -c "import numpy, scipy" 2>/dev/null || python3 -m pip install --quiet numpy scipy
 
 # static drop at the top with each slice's current spread over its M6 supply pins, from
 # the power of both sign-off runs
-ir-top:
+ir-top: ir-python
 	$(POWER_IR) --out $(POWER_DIR)/ir_top
 
 # the slices' current joined at the centre of their pins must fail the top's share
-ir-top-fault:
+ir-top-fault: ir-python
 	@mkdir -p $(POWER_DIR)
 	@if $(POWER_IR) --out $(POWER_DIR)/ir_top_lumped --lumped > $(POWER_DIR)/ir_top_lumped.log 2>&1; then \
 	  echo "lumped: the check passed a grid that misses the limit"; exit 1; \
