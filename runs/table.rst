@@ -31,3 +31,5 @@ the stage did not produce the figure.
    "s12", "umq_slice", "GDS and sign-off, run 10", "34,539", "4,635.9", "+0.001", "0", "+0.002", "0", "0", ":doc:`s04_slice_rebuild`"
    "t06", "umq_top", "GDS and sign-off, run 11 (early LEF)", "12,220", "1,642.3", "+0.024", "0", "-0.005", "0", "-", ":doc:`t06_top_rebuild`"
    "t07", "umq_top", "GDS, run 12", "13,758", "1,753.4", "+0.025", "0", "+0.007", "0", "0 (router)", ":doc:`t06_top_rebuild`"
+   "t08", "umq_top", "global route, run 13 (M6 capacitance)", "-", "-", "+0.015", "0", "+0.020", "0", "-", ":doc:`t08_top_slew_ir`"
+   "t09", "umq_top", "GDS and sign-off, run 13", "13,756", "1,753.8", "+0.016", "0", "+0.007", "0", "0", ":doc:`t08_top_slew_ir`"
