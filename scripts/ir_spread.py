@@ -57,8 +57,10 @@ def read_grid(path):
             if line.startswith("V"):
                 sources.add(node(line.split()[1]))
                 continue
-            if not line.startswith("R"):
+            if not line.strip() or line.startswith("*") or line.startswith("."):
                 continue
+            if not line.startswith("R"):
+                sys.exit(f"FAIL unparsed line in {path}: {line.strip()}")
             _, a, b, value = line.split()
             conductance = 1.0 / float(value.split("=")[1])
             i = node(a)
@@ -83,6 +85,8 @@ def solve(index, matrix, sources, currents):
         injection[index[name]] += amps
     drop = np.zeros(len(names))
     drop[free] = spsolve(matrix[free][:, free].tocsc(), injection[free])
+    if not np.isfinite(drop).all():
+        sys.exit("FAIL the grid has nodes with no path to a feed point")
     return drop
 
 
