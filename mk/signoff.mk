@@ -2,11 +2,26 @@ SIGNOFF_THREADS ?= 4
 SIGNOFF_OUT = build/signoff
 SIGNOFF_RUN = signoff run -j $(SIGNOFF_THREADS)
 
-.PHONY: ci ci-function ci-flow ci-early signoff signoff-slice signoff-top
+.PHONY: ci ci-function ci-flow ci-early ci-flow-early signoff signoff-slice signoff-top
 .PHONY: ci-slice-function ci-top-function ci-slice-early ci-top-early
 
-# landing checks, each signoff run in its own folder
-ci: ci-function ci-flow ci-early
+# landing checks, each signoff run in its own folder; the three parts share no files, so
+# they run side by side, each in a make of its own that runs one step at a time, since
+# the flow's steps of one stage must not overlap
+CI_PARTS = ci-slice-function ci-top-function ci-flow-early
+ci:
+	@mkdir -p build/ci
+	@pids=""; \
+	for part in $(CI_PARTS); do \
+	  $(MAKE) --no-print-directory -j1 -k $$part > build/ci/$$part.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; failed=""; set -- $(CI_PARTS); \
+	for pid in $$pids; do wait $$pid || { status=1; failed="$$failed $$1"; }; shift; done; \
+	for part in $(CI_PARTS); do echo "== $$part"; cat build/ci/$$part.log; done; \
+	if [ $$status -ne 0 ]; then echo "CI failed in:$$failed"; fi; \
+	exit $$status
+
+ci-flow-early: ci-flow ci-early
 
 ci-function: ci-slice-function ci-top-function
 
