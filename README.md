@@ -114,8 +114,6 @@ Open (each in `signoff/pending` with its figure):
 - The scan flush of the top's final netlist takes about 43 minutes in
   Icarus.
 - The two ECO revisions are not built.
-- CI takes about 30 minutes (30.5 in the last run, on 3af9751), above its 20-minute aim,
-  most of it in mutants.
 
 ## Tools
 
@@ -141,4 +139,6 @@ ir-top` installs them with pip where they are missing).
 | `make signoff` | rebuilds both levels to GDS and runs the full sign-off |
 
 The test command is `.ci/run`, which installs what it uses and runs `make ci`.
+Its three parts run side by side, and it took 12.2 minutes on a clean
+worktree of 1613614 with the CI change.
 Build output goes to `build/`, which may be a link to a cache folder.
