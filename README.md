@@ -140,5 +140,5 @@ ir-top` installs them with pip where they are missing).
 
 The test command is `.ci/run`, which installs what it uses and runs `make ci`.
 Its three parts run side by side, and it took 12.2 minutes on a clean
-worktree of 1613614 with the CI change.
+worktree of 34f5a02 (its content, with a sign-off run going beside it).
 Build output goes to `build/`, which may be a link to a cache folder.
