@@ -33,3 +33,4 @@ the stage did not produce the figure.
    "t07", "umq_top", "GDS, run 12", "13,758", "1,753.4", "+0.025", "0", "+0.007", "0", "0 (router)", ":doc:`t06_top_rebuild`"
    "t08", "umq_top", "global route, run 13 (M6 capacitance)", "-", "-", "+0.015", "0", "+0.020", "0", "-", ":doc:`t08_top_slew_ir`"
    "t09", "umq_top", "GDS and sign-off, run 13", "13,756", "1,753.8", "+0.016", "0", "+0.007", "0", "0", ":doc:`t08_top_slew_ir`"
+   "c01", "both", "make signoff from an empty build folder, a351850: slice PASS, top OPEN (ir)", "34,539 and 13,756", "4,635.9 and 1,753.8", "+0.001 and +0.016", "0", "+0.002 and +0.007", "0", "0", ":doc:`c01_clean_signoff`"

@@ -16,44 +16,46 @@ ordering, `plan.rst` for the design, floorplan, budgets and the RTL freeze,
 `design_review.rst` for the review findings, `model.rst` for the Murphi models.
 Run records are in `runs/` (`runs/table.rst` lists them).
 
-**Not signed off.** `umq_slice` has a SIGNOFF PASS. `umq_top` has SIGNOFF
-OPEN: every check passes but static IR drop, which stays open as a fault of
-the sign-off command's model of the slices (below and in `signoff/pending`),
-and the project's flat timing misses setup by 8.2 ps on input budget paths.
+**Not signed off.** `make signoff` from an empty build folder at commit
+a351850 (run c01) rebuilt both levels to GDS and gave `umq_slice` a SIGNOFF
+PASS and `umq_top` SIGNOFF OPEN: every check of the top passes but static IR
+drop, which stays open as a fault of the sign-off command's model of the
+slices (below and in `signoff/pending`), and the project's flat timing
+misses setup by 8.2 ps on input budget paths.
 
 ## Targets and results
 
 Each figure names its run (records in `runs/`) and the commit of the RTL and
 flow it was made from. Timing is setup at SS (0.63 V, 100 C) with 5% derates
 and 35 ps uncertainty, and hold at FF, from the `signoff` command unless the
-run says otherwise. The slice figures come from s12 (flow of d914ad3, signed
-off at 1ecec28), the top figures from t09 (run 13, flow of 95ea062, sign-off
-configuration of ddf04ba).
+run says otherwise. The figures come from c01, `make signoff` from an empty
+build folder at commit a351850, whose databases and figures equal those of
+the slice's run 10 (s12) and the top's run 13 (t09).
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
 | Slice insert rate | one per 4 cycles | 4.00 cycles | bench `workload`, 25ecb85 |
 | Slice first-candidate match rate | one per 4 cycles | 4.00 cycles | bench `workload`, 25ecb85 |
 | First-candidate match latency | at most 13 cycles | 9 cycles | bench `workload`, 25ecb85 |
-| Cells per slice | about 26,000 | 27,795 at synthesis, 34,539 routed | s12 |
-| Cells at the top | about 12,000 | 13,756 routed | t09 |
-| Cells in all levels | about 116,000 | 110,847 logic cells (four slices and the top) | t09 |
-| Macros | 26 | 26 (6 per slice, 2 at the top) | t09 |
-| Slice setup and hold at 1.111 ns | met | +0.688 ps and +1.888 ps | s12 |
-| Top setup and hold, own paths | met | +15.6 ps and +7.4 ps, met in both modes at every corner | t09 |
-| Flat setup and hold across the levels | met | -8.2 ps setup at SS in func on input budget paths (missed), +18.6 ps through slice ports, +1.9 ps hold at FF | own script, t09 |
-| Clock arrival at port registers across levels | within 55.6 ps of the mean | 28.2 ps at most from the mean at SS (56.2 ps from earliest to latest) | own script, t09 |
-| Slice starting utilization | 46% | 46.0% | s12 |
-| Slice aspect ratio | about 1.4:1 | die 158.60 x 113.67 um (1.395) | s12 |
-| Top aspect ratio | about 4:3 | die 370.98 x 278.10 um (1.334) | t09 |
-| Channels between slices | at most 12 um | 11.90 um | t09 |
-| SLVT share of cells | at most 25% | slice 6.4%, top 9.3% | s12, t09 |
-| Static IR drop, slice | at most 1% | 0.455% | s12 |
-| Static IR drop, top | at most 2% | sign-off: VDD 3.50%, VSS 3.85% at u_slice1 (open, tool); own solver with the slice current spread over its pins: VDD 1.47%, VSS 1.72% | t09, `make ir-top` |
-| Slew at the top | at most 0.32 ns | met at every corner (flow's report: worst at 97.6% of the limit) | t09 |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.3% and 99.3% | s12, t09 |
-| Mutants | 26 of 30, 14 of 20 in control | slice 26 and 19 (25 of 30 by the top-level bench alone), top 29 and 18 | s12, t09 |
-| Power at the workload | reported | slice 49.8 mW (37.5 mW in its SRAMs), whole block 216.6 mW | s12, t09 |
+| Cells per slice | about 26,000 | 27,795 at synthesis, 34,539 routed | c01 |
+| Cells at the top | about 12,000 | 13,756 routed | c01 |
+| Cells in all levels | about 116,000 | 110,847 logic cells (four slices and the top) | c01 |
+| Macros | 26 | 26 (6 per slice, 2 at the top) | c01 |
+| Slice setup and hold at 1.111 ns | met | +0.688 ps and +1.888 ps | c01 |
+| Top setup and hold, own paths | met | +15.6 ps and +7.4 ps, met in both modes at every corner | c01 |
+| Flat setup and hold across the levels | met | -8.2 ps setup at SS in func on input budget paths (missed), +18.6 ps through slice ports, +1.9 ps hold at FF | own script, c01 |
+| Clock arrival at port registers across levels | within 55.6 ps of the mean | 28.2 ps at most from the mean at SS (56.2 ps from earliest to latest), 38.6 ps at FF (53.2 ps) | own script, c01 |
+| Slice starting utilization | 46% | 46.0% | c01 |
+| Slice aspect ratio | about 1.4:1 | die 158.60 x 113.67 um (1.395) | c01 |
+| Top aspect ratio | about 4:3 | die 370.98 x 278.10 um (1.334) | c01 |
+| Channels between slices | at most 12 um | 11.90 um | c01 |
+| SLVT share of cells | at most 25% | slice 6.4%, top 9.3% | c01 |
+| Static IR drop, slice | at most 1% | 0.455% | c01 |
+| Static IR drop, top | at most 2% | sign-off: VDD 3.50%, VSS 3.85% at u_slice1 (open, tool); own solver with the slice current spread over its pins: VDD 1.47%, VSS 1.72% | c01, `make ir-top` |
+| Slew at the top | at most 0.32 ns | met at every corner (flow's report: worst at 97.6% of the limit) | c01 |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.3% and 99.3% | c01 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 26 and 19 (25 of 30 by the top-level bench alone in s12), top 28 and 18 | c01 |
+| Power at the workload | reported | slice 49.8 mW (37.5 mW in its SRAMs), whole block 216.6 mW | c01 |
 
 Figures that pass through an SRAM rest on the kit's typical-only SRAM views
 with a 10% derate, so they are estimates.
@@ -76,8 +78,9 @@ Closed:
   `runs/signoff.csv`.
 - `umq_top`: rebuilt on the signed-off slice (`runs/t06_top_rebuild.rst`),
   and its slew fixed in run 13 (`runs/t08_top_slew_ir.rst`). Its sign-off
-  passes 29 checks, among them slack in both modes at every corner,
-  electrical (slew, capacitance), clocks, crossings, structure,
+  in c01 passes 28 checks (lock is not applicable in a worktree without
+  the lock folder; `signoff lock` in the project's checkout passes), among
+  them slack in both modes at every corner, electrical (slew, capacitance), clocks, crossings, structure,
   equivalence, LVS, DRC, macros, gate simulation, bench, coverage, mutants,
   levels and power.
 - The project's own checks on both routed levels: four-state reset
@@ -86,13 +89,13 @@ Closed:
   `vt-mix-top`), floorplan and placement checks (`make slice-check`,
   `top-check-6_final`), the clock report across the levels (`make
   clock-levels`) and the top's static drop with the slice current spread
-  over its pins (`make ir-top`) pass on run 13, and flat timing (`make
-  flat-timing`) misses as listed below. The scan flush of the top was last
-  run on run 12. Each check is seen to fail on a broken copy (`make
-  reset-check-fault`, `scan-flush-fault`, `vt-mix-fault`, `slice-check-fault`,
+  over its pins (`make ir-top`) pass on c01, and flat timing (`make
+  flat-timing`) misses as listed below. Each check is seen to fail on a
+  broken copy (`make reset-check-fault`, `scan-flush-fault`, `vt-mix-fault`, `slice-check-fault`,
   `levels-fault`, `ir-top-fault`).
 
-Open (each in `signoff/pending` with its figure):
+Open (the two failing items, drop and flat timing, stand in
+`signoff/pending` with their figures):
 - Top static IR drop, a fault of the sign-off command (tool row): its
   analysis gives 3.50% (VDD) and 3.85% (VSS) at u_slice1, against 2%,
   because it joins each slice's whole 71.1 mA at one column of nodes at the
@@ -101,18 +104,23 @@ Open (each in `signoff/pending` with its figure):
   1.47% and 1.72% with each slice's current spread evenly over its pin
   nodes (`make ir-top`, `runs/t08_top_slew_ir.rst`). The even spread is an
   assumption, since the top sees no power map of the slice.
-- Flat timing of run 13 misses setup by 8.2 ps (TNS -74.0 ps) at SS in func,
+- Flat timing of run 13 and of c01 misses setup by 8.2 ps (TNS -74.0 ps) at SS in func,
   on the input budget paths from `srch_valid`. The flat session counts port
   budgets from the mean clock arrival at the registers of both levels, about
   52 ps later than the top's own registers from which the sign-off counts
   them (+15.6 ps there).
-- `make signoff` from an empty build folder has not yet been run to the end
-  on the current flow. The databases signed off were built by the same make
-  targets stage by stage, and run 13 of the top was started by hand from
-  run 12's clock tree database, since the change only acts from global
-  route on.
-- The scan flush of the top's final netlist takes about 43 minutes in
-  Icarus.
+- `make signoff` from an empty build folder (c01, `runs/c01_clean_signoff.rst`)
+  took 5 h 2 min to both verdicts on eight flow threads. Its own checks,
+  which the recipe runs one after another, were run side by side on the same
+  build by the same make targets instead, to fit the session.
+- The scan flush of the top's final netlist takes about 52 minutes, 51 of
+  them in Icarus (c01).
+- Two mutants of the top survive the bench in c01: a reset value bit of
+  `u_search_path.slice_context` (`rtl/umq_search_path.sv` line 92) and
+  `u_slice1.u_arbiter.clearing` stuck at 0 (`rtl/umq_slice_bitmap_arbiter.sv`
+  line 26); two control mutants survive in `fifo_source` of the update
+  engine and `lookup_enable` of the search path. They need better bench
+  cases.
 - The two ECO revisions are not built.
 
 ## Tools
