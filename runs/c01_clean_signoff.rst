@@ -12,7 +12,8 @@ Timings on this machine (15 cores, eight flow threads, four sign-off
 threads), from the log and the files' times: the slice from the start to
 GDS and its views in 1 h 49 min (09:38 to 11:27), the top to GDS in 48 min
 (to 12:16), the slice's sign-off 38 min (to 12:54) and the top's 1 h 46 min
-(to 14:40), of which the mutants took 80 min and DRC the last 25 min.
+(to 14:40); its log gives the mutants as ended 80 min in and DRC 105 min
+in, and DRC's KLayout windows ran from 13:59 to about 14:40.
 
 Verdicts
 --------
@@ -77,7 +78,8 @@ Own checks
 ----------
 
 The ``signoff`` recipe runs ``make -k own-checks`` one after another once
-both verdicts are in, which takes about 75 minutes. To fit the session, the
+both verdicts are in, which takes over an hour (the top's scan flush alone
+takes 52 minutes). To fit the session, the
 same targets were run on the same build folder side by side instead: the
 clean make was stopped as soon as the top's verdict was printed, before it
 began the own checks, and ``make -k -j7 scan-flush-top scan-flush-slice
@@ -102,8 +104,9 @@ Results (``make`` output, this build):
    * - ``scan-flush-slice``
      - PASS
    * - ``scan-flush-top``
-     - PASS, every chain of the top and of each slice copy, 9,170 cycles,
-       no error, 51 min 38 s (3,047 s in Icarus)
+     - PASS, the seven chains at the top's scan ports (four of them through
+       the slice copies, 4,532 to 4,536 flops), 9,170 cycles, no error,
+       51 min 38 s (3,047 s in Icarus)
    * - ``vt-mix-slice``, ``vt-mix-top``
      - PASS, SLVT 6.4% and 9.3% of cells (limit 25%)
    * - ``clock-levels``
@@ -134,3 +137,7 @@ this build into a folder of its own (``DFT_DIR`` outside ``build``): PASS in
 
 The make of the own checks ended with status 2 for the flat-timing miss
 alone; every other target passed.
+
+No layout picture was drawn from this build. Its sign-off figures equal
+those of runs 10 and 13, whose pictures are ``s04_slice_final.png`` and
+``t08_top_final.png``; the databases themselves were not compared.

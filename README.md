@@ -29,8 +29,9 @@ Each figure names its run (records in `runs/`) and the commit of the RTL and
 flow it was made from. Timing is setup at SS (0.63 V, 100 C) with 5% derates
 and 35 ps uncertainty, and hold at FF, from the `signoff` command unless the
 run says otherwise. The figures come from c01, `make signoff` from an empty
-build folder at commit a351850, whose databases and figures equal those of
-the slice's run 10 (s12) and the top's run 13 (t09).
+build folder at commit a351850, whose sign-off timing, cell, area, drop and
+power figures equal those of the slice's run 10 (s12) and the top's run 13
+(t09).
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
@@ -77,22 +78,22 @@ Closed:
   27 checks (`runs/s04_slice_rebuild.rst`), figures recorded in
   `runs/signoff.csv`.
 - `umq_top`: rebuilt on the signed-off slice (`runs/t06_top_rebuild.rst`),
-  and its slew fixed in run 13 (`runs/t08_top_slew_ir.rst`). Its sign-off
-  in c01 passes 28 checks (lock is not applicable in a worktree without
-  the lock folder; `signoff lock` in the project's checkout passes), among
-  them slack in both modes at every corner, electrical (slew, capacitance), clocks, crossings, structure,
-  equivalence, LVS, DRC, macros, gate simulation, bench, coverage, mutants,
-  levels and power.
+  and its slew fixed in run 13 (`runs/t08_top_slew_ir.rst`). Its sign-off in
+  c01 passes 28 checks (lock is not applicable in a worktree without the
+  lock folder; `signoff lock` in the project's checkout passes), among them
+  slack in both modes at every corner, electrical (slew, capacitance),
+  clocks, crossings, structure, equivalence, LVS, DRC, macros, gate
+  simulation, bench, coverage, mutants, levels and power.
 - The project's own checks on both routed levels: four-state reset
   simulation (`make reset-check`), scan flush through every chain of both
-  levels (`make scan-flush-slice`, `scan-flush-top`), Vt mix (`make vt-mix-slice`,
-  `vt-mix-top`), floorplan and placement checks (`make slice-check`,
-  `top-check-6_final`), the clock report across the levels (`make
-  clock-levels`) and the top's static drop with the slice current spread
-  over its pins (`make ir-top`) pass on c01, and flat timing (`make
+  levels (`make scan-flush-slice`, `scan-flush-top`), Vt mix (`make
+  vt-mix-slice`, `vt-mix-top`), floorplan and placement checks (`make
+  slice-check`, `top-check-6_final`), the clock report across the levels
+  (`make clock-levels`) and the top's static drop with the slice current
+  spread over its pins (`make ir-top`) pass on c01, and flat timing (`make
   flat-timing`) misses as listed below. Each check is seen to fail on a
-  broken copy (`make reset-check-fault`, `scan-flush-fault`, `vt-mix-fault`, `slice-check-fault`,
-  `levels-fault`, `ir-top-fault`).
+  broken copy (`make reset-check-fault`, `scan-flush-fault`, `vt-mix-fault`,
+  `slice-check-fault`, `levels-fault`, `ir-top-fault`).
 
 Open (the two failing items, drop and flat timing, stand in
 `signoff/pending` with their figures):
@@ -104,11 +105,11 @@ Open (the two failing items, drop and flat timing, stand in
   1.47% and 1.72% with each slice's current spread evenly over its pin
   nodes (`make ir-top`, `runs/t08_top_slew_ir.rst`). The even spread is an
   assumption, since the top sees no power map of the slice.
-- Flat timing of run 13 and of c01 misses setup by 8.2 ps (TNS -74.0 ps) at SS in func,
-  on the input budget paths from `srch_valid`. The flat session counts port
-  budgets from the mean clock arrival at the registers of both levels, about
-  52 ps later than the top's own registers from which the sign-off counts
-  them (+15.6 ps there).
+- Flat timing of run 13 and of c01 misses setup by 8.2 ps (TNS -74.0 ps) at
+  SS in func, on the input budget paths from `srch_valid`. The flat session
+  counts port budgets from the mean clock arrival at the registers of both
+  levels, about 52 ps later than the top's own registers from which the
+  sign-off counts them (+15.6 ps there).
 - `make signoff` from an empty build folder (c01, `runs/c01_clean_signoff.rst`)
   took 5 h 2 min to both verdicts on eight flow threads. Its own checks,
   which the recipe runs one after another, were run side by side on the same
