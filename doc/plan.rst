@@ -629,25 +629,32 @@ RTL freeze
 
 The RTL is frozen at commit e339291. A later change to ``rtl/`` needs a reason
 from a report, a review finding or a failing test, and is recorded in
-``runs/``. The outline of each level follows from the frozen RTL at the 46%
-starting utilization of the slice, by the derivation of the Floorplan section.
-The slice figures come from the floorplan step of the flow on the frozen RTL
-(3,853.5 um2 of standard cells with scan flops), and the top's from the
-top's outline rule applied to that slice.
+``runs/``. The outline of each level was derived from the frozen RTL at the 46%
+starting utilization of the slice, by the derivation of the Floorplan section,
+and is now held as the figures below, so that a later netlist keeps it. The
+slice figures are those of the floorplan step of run c01 on the frozen RTL
+(3,870.0 um2 of standard cells with scan flops, 46.0%): a core of 2,897 sites
+by 413 rows with a 1.08 um margin. The top's figures are its outline rule
+applied to that slice, with a 2.16 um margin.
 
-=========  ====================  ====================  ===========  ===========
-Level      Die                   Core                  Die area     Core area
-=========  ====================  ====================  ===========  ===========
-umq_slice  158.27 x 113.67 um    156.11 x 111.51 um    17,990.6     17,407.8
-umq_top    370.98 x 278.10 um    366.66 x 273.78 um    103,169.5    100,384.2
-=========  ====================  ====================  ===========  ===========
+=========  ======================  ======================  ===========  ===========
+Level      Die                     Core                    Die area     Core area
+=========  ======================  ======================  ===========  ===========
+umq_slice  158.598 x 113.67 um     156.438 x 111.51 um     18,027.8     17,444.4
+umq_top    370.98 x 278.10 um      366.66 x 273.78 um      103,169.5    100,384.2
+=========  ======================  ======================  ===========  ===========
 
 Areas are in um2. The top keeps a 46.44 um spine and 11.88 um channels, its
-end columns become 19.12 um, and its aspect ratio is 1.334. The routed
-databases of the first full pass were built from the RTL before the last
-change to the insert queue's pool write port, with a slice of 159.30 x
-114.48 um and a top of 373.68 x 280.26 um, so both levels are rebuilt at the
-frozen outline.
+end columns become 19.12 um, and its aspect ratio is 1.334. The slice's
+outline step (``flow/umq_slice/outline.tcl``) sets these figures and prints
+the utilization of the netlist it is given; the top's
+(``flow/umq_top/outline.tcl``) stops with an error when the slice's LEF would
+give another core. An earlier synthesis of the frozen RTL gave 3,853.5 um2
+and a slice die 158.27 um wide, which this table gave before the outline was
+held. The routed databases of the first full pass were built from the RTL
+before the last change to the insert queue's pool write port, with a slice of
+159.30 x 114.48 um and a top of 373.68 x 280.26 um, so both levels were
+rebuilt at the frozen outline.
 
 ECO preparation
 ---------------

@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.010, 0.035]
+
+[[goal]]
+figure = "die_area_um2"
+min = 17900.0                      # the outline at the 46% starting utilization, fixed at RTL freeze
+max = 18050.0                      # (158.60 x 113.67 um); the bounds leave a few sites of rounding

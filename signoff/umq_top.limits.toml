@@ -82,3 +82,8 @@ max = 4.0                          # one first-candidate match every four cycles
 [[goal]]
 figure = "bench_match_latency_cycles"
 max = 13.0                         # a first-candidate match answers within 13 cycles of acceptance
+
+[[goal]]
+figure = "die_area_um2"
+min = 102900.0                     # the outline about 4:3 around four slices at 46%, fixed at RTL freeze
+max = 103400.0                     # (370.98 x 278.10 um); the bounds leave a few sites of rounding

@@ -1,10 +1,15 @@
 source $::env(FLOW_LIB)/scan.tcl
 
-# the outline follows from the netlist: standard cells with their scan flops over the
-# core less the macros is 46% at an aspect ratio of 1.4
-set utilization 0.46
-set aspect 1.4
+# the outline is the one fixed at the RTL freeze (Design plan, section RTL freeze): the
+# frozen netlist's standard cells with their scan flops over the core less the macros at
+# 46%, at an aspect ratio of 1.4, with the height on the row grid and the width on the
+# site grid. It is held as those figures, so that a later netlist keeps the outline, and
+# the utilization of this netlist is printed and recorded for check_floorplan.tcl.
 set margin 1.08
+set row 0.27
+set site 0.054
+set core_sites 2897
+set core_rows 413
 
 set block [ord::get_db_block]
 set synchronizers [read_synchronizers]
@@ -23,24 +28,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# height on the row grid and width on the site grid, each rounded to the nearest step so
-# that utilization stays within a tenth of a point of the target
-set row 0.27
-set site 0.054
-set core_area [expr {$cell_area / $utilization + $macro_area}]
-set height [expr {round(sqrt($core_area / $aspect) / $row) * $row}]
-set width [expr {round($core_area / $height / $site) * $site}]
-
-# the two bitmap stacks, the pool pair and a south band of 10.8 um set the smallest outline
-set bitmap [[ord::get_db] findMaster fakeram7_64x256]
-set pool [[ord::get_db] findMaster fakeram_256x128]
-set least_height [expr {2 * [ord::dbu_to_microns [$bitmap getHeight]] + 10.8}]
-set least_width [expr {2 * [ord::dbu_to_microns [$bitmap getWidth]] + 2 * [ord::dbu_to_microns [$pool getWidth]] + 40.0}]
-if {$height < $least_height || $width < $least_width} {
-  utl::warn FLW 904 "the macros set the outline, so utilization ends below [expr {100 * $utilization}]%"
-  set height [expr {ceil(max($height, $least_height, $least_width / $aspect) / $row) * $row}]
-  set width [expr {ceil($height * $aspect / $site) * $site}]
-}
+set width [expr {$core_sites * $site}]
+set height [expr {$core_rows * $row}]
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]

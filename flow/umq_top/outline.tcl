@@ -18,6 +18,18 @@ set height [expr {2 * $slice_height + $spine}]
 set height [expr {ceil($height / 0.54) * 0.54}]
 set least_width [expr {2 * $slice_width + $channel + 2 * $keepout}]
 set width [expr {ceil(max($least_width, $aspect * ($height + 2 * $margin) - 2 * $margin) / 0.54) * 0.54}]
+
+# the outline is held at the figures of the RTL freeze (Design plan, section RTL freeze),
+# which this rule gives for the frozen slice of 158.598 x 113.67 um; a slice of another
+# size stops the flow here instead of moving the outline
+set frozen_width 366.66
+set frozen_height 273.78
+if {abs($width - $frozen_width) > 0.001 || abs($height - $frozen_height) > 0.001} {
+  utl::error FLW 906 [format "the slice (%.3f x %.3f um) gives a core of %.2f x %.2f um, not the frozen %.2f x %.2f um" \
+    $slice_width $slice_height $width $height $frozen_width $frozen_height]
+}
+set width $frozen_width
+set height $frozen_height
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]
 set ::env(DIE_AREA) "0 0 $die_width $die_height"
