@@ -136,8 +136,16 @@ module umq_slice_tb;
     bit quiet;
   } search_t;
 
+  typedef struct {
+    int edge_taken;
+    int edge_loaded;
+    logic [1:0] status;
+    logic [127:0] header;
+  } answer_t;
+
   entry_t present[$];
   search_t waiting[$];
+  answer_t answers[logic [15:0]];
 
   int cycle = 0;
   int inserts_taken = 0;
@@ -297,6 +305,8 @@ module umq_slice_tb;
         end else begin
           if (resp_id !== waiting[0].id)
             fail($sformatf("response id %h, expected %h", resp_id, waiting[0].id));
+          answers[waiting[0].id] = '{edge_taken: waiting[0].edge_taken, edge_loaded: cycle - 1, status: resp_status,
+                                     header: resp_header};
           judge(waiting[0], cycle - 1);
           void'(waiting.pop_front());
         end
@@ -636,7 +646,9 @@ module umq_slice_tb;
   task automatic flush_phase();
     int limit;
     int searches_before;
+    int pulses_before;
 
+    pulses_before = discard_pulses;
     cfg_ctrl[CFG_FLUSH] = 1'b1;
     limit = 0;
     while (stat_flushed !== 1'b1 && limit < 400) begin
@@ -644,7 +656,8 @@ module umq_slice_tb;
       limit++;
     end
     if (stat_flushed !== 1'b1) fail("flush did not finish");
-    if (discard_pulses != 1) fail($sformatf("%0d discard pulses for one flush", discard_pulses));
+    if (discard_pulses != pulses_before + 1)
+      fail($sformatf("%0d discard pulses for one flush", discard_pulses - pulses_before));
     if (stat_occupancy !== 10'd0 || stat_span !== 10'd0 || stat_ready !== 1'b0)
       fail($sformatf("occupancy %0d span %0d ready %b when flushed", stat_occupancy, stat_span, stat_ready));
     edges(10);
@@ -664,6 +677,187 @@ module umq_slice_tb;
       search_one(contexts[c], 24'h0, 32'h0, 1, 1);
     drain();
     if (misses_seen - searches_before != 4) fail("a header survived the flush");
+  endtask
+
+  // answers of the directed cases
+  function automatic string answer_text(logic [15:0] id);
+    if (!answers.exists(id)) return $sformatf("id %h not answered", id);
+    return $sformatf("id %h taken at %0d, loaded at %0d (%0d edges), status %0d, header %h", id,
+                     answers[id].edge_taken, answers[id].edge_loaded, answers[id].edge_loaded - answers[id].edge_taken,
+                     answers[id].status, answers[id].header);
+  endfunction
+
+  function automatic bit answered_with(logic [15:0] id, logic [127:0] header);
+    return answers.exists(id) && answers[id].status == STATUS_MATCH && answers[id].header == header;
+  endfunction
+
+  function automatic int load_edges(logic [15:0] id);
+    return answers.exists(id) ? answers[id].edge_loaded - answers[id].edge_taken : -1;
+  endfunction
+
+  // x and y share the rows of a search taken five edges after y, and only y matches. Their bitmap updates are
+  // still pending at its row read, because the even engine takes the four wildcard removals ahead of the
+  // inserts before x, and x and y stay outside the four staging entries until those are written.
+  task automatic pending_pair_phase();
+    logic [15:0] context_id;
+    logic [23:0] wild_source;
+    logic [31:0] wild_tag;
+    logic [23:0] other_source;
+    logic [31:0] other_tag;
+    logic [127:0] x_header;
+    logic [127:0] y_header;
+    logic [15:0] search_id;
+    logic [15:0] wild_id;
+    logic [15:0] exact_id;
+    int y_edge;
+    int search_edge;
+
+    context_id = contexts[0];
+    wild_source = sources[0][2];
+    wild_tag = tags[0][2];
+    other_source = sources[0][0] ^ 24'h2000;
+    other_tag = tags[0][0] ^ 32'h2000;
+    x_header = make_header(context_id, sources[0][1], tags[0][0]);
+    y_header = make_header(context_id, sources[0][0], tags[0][0]);
+
+    // slots 0 to 11, wildcard targets in the even half
+    for (int i = 0; i < 6; i++) begin
+      insert_one(make_header(context_id, wild_source, wild_tag));
+      insert_one(make_header(context_id, other_source, other_tag));
+    end
+    idle(20);
+
+    // four wildcard matches, six inserts, then x and y
+    for (int step = 0; step <= 11 + VISIBLE_AFTER; step++) begin
+      ins_valid = 1'b0;
+      srch_valid = 1'b0;
+      if (step < 4) offer_search(context_id, 24'h0, wild_tag, 1, 0);
+      else if (step < 10) offer_insert(make_header(context_id, other_source, other_tag));
+      else if (step == 10) offer_insert(x_header);
+      else if (step == 11) offer_insert(y_header);
+      if (step == 11 + VISIBLE_AFTER) begin
+        search_id = next_id;
+        offer_search(context_id, sources[0][0], tags[0][0], 0, 0);
+      end
+      edges(1);
+      if (step == 11) y_edge = cycle;
+      if (step == 11 + VISIBLE_AFTER) search_edge = cycle;
+    end
+    idle(0);
+    drain();
+
+    $display("case pending_pair: Y taken at %0d, search %s", y_edge, answer_text(search_id));
+    if (search_edge - y_edge != VISIBLE_AFTER)
+      fail($sformatf("case pending_pair: search taken %0d edges after Y", search_edge - y_edge));
+    if (!answered_with(search_id, y_header))
+      fail($sformatf("case pending_pair: search %s, expected a match on Y %h", answer_text(search_id), y_header));
+
+    // x is still the oldest match, and y leaves once
+    wild_id = next_id;
+    search_one(context_id, 24'h0, tags[0][0], 1, 0);
+    drain();
+    exact_id = next_id;
+    search_one(context_id, sources[0][0], tags[0][0], 0, 0);
+    drain();
+    $display("case pending_pair: any source %s", answer_text(wild_id));
+    $display("case pending_pair: exact again %s", answer_text(exact_id));
+    if (!answered_with(wild_id, x_header))
+      fail($sformatf("case pending_pair: any source search %s, expected X %h", answer_text(wild_id), x_header));
+    if (answered_with(search_id, y_header) == answered_with(exact_id, y_header))
+      fail("case pending_pair: Y not matched exactly once");
+  endtask
+
+  // searches with both wildcards whose only candidates are headers of another context, the youngest staged
+  // one edge before and still waiting for its bitmap update. Whether that one counts is free.
+  task automatic staged_latency_phase();
+    logic [15:0] plain_id;
+    logic [15:0] single_id;
+    logic [15:0] double_id;
+    int plain;
+
+    idle(16);
+    plain_id = next_id;
+    search_one(contexts[2], 24'h0, 32'h0, 1, 1);
+    drain();
+    plain = load_edges(plain_id);
+    $display("case staged_latency: no candidate %s", answer_text(plain_id));
+
+    // one staged candidate
+    insert_one(make_header(contexts[3], sources[3][0], tags[3][0]));
+    single_id = next_id;
+    search_one(contexts[2], 24'h0, 32'h0, 1, 1);
+    drain();
+    $display("case staged_latency: one staged candidate %s", answer_text(single_id));
+    if (!answers.exists(single_id) || answers[single_id].status != STATUS_NOMATCH || load_edges(single_id) != plain)
+      fail($sformatf("case staged_latency: one staged candidate %s, expected no match after %0d edges",
+                     answer_text(single_id), plain));
+
+    // a written candidate and a staged one
+    idle(16);
+    insert_one(make_header(contexts[3], sources[3][1], tags[3][1]));
+    double_id = next_id;
+    search_one(contexts[2], 24'h0, 32'h0, 1, 1);
+    drain();
+    $display("case staged_latency: written and staged candidates %s", answer_text(double_id));
+    if (!answers.exists(double_id) || answers[double_id].status != STATUS_NOMATCH ||
+        load_edges(double_id) != plain && load_edges(double_id) != plain + 3)
+      fail($sformatf("case staged_latency: written and staged candidates %s, expected no match after %0d or %0d edges",
+                     answer_text(double_id), plain, plain + 3));
+  endtask
+
+  // the PM-1 schedule of the Models document, section Counterexamples, with the spacing of the top's
+  // acceptance edges kept at the slice pins
+  task automatic pm1_phase();
+    logic [15:0] context_id;
+    logic [23:0] source;
+    logic [31:0] tag_zero;
+    logic [31:0] tag_one;
+    logic [127:0] y_header;
+    logic [15:0] third_id;
+    logic [15:0] later_id;
+    int y_edge;
+    int third_edge;
+    string outcome;
+
+    context_id = contexts[0];
+    source = sources[0][0];
+    tag_zero = tags[0][0];
+    tag_one = tags[0][1];
+    y_header = make_header(context_id, source, tag_zero);
+    idle(16);
+
+    for (int step = 0; step <= 12; step++) begin
+      ins_valid = 1'b0;
+      srch_valid = 1'b0;
+      case (step)
+        0, 1, 7: offer_insert(make_header(context_id, source, tag_one));
+        2: offer_search(context_id, 24'h0, tag_one, 1, 0);
+        8: offer_search(context_id, source, tag_one, 0, 0);
+        9: offer_insert(y_header);
+        12: begin
+          third_id = next_id;
+          offer_search(context_id, source, tag_zero, 0, 0);
+        end
+        default: ;
+      endcase
+      edges(1);
+      if (step == 9) y_edge = cycle;
+      if (step == 12) third_edge = cycle;
+    end
+    idle(0);
+    drain();
+
+    later_id = next_id;
+    search_one(context_id, source, tag_zero, 0, 0);
+    drain();
+    $display("case pm1: Y taken at %0d, S3 %s", y_edge, answer_text(third_id));
+    outcome = answered_with(third_id, y_header) ? "a match on Y" : "no match on Y";
+    $display("case pm1: S3 answered %s", outcome);
+    $display("case pm1: later search %s", answer_text(later_id));
+    if (third_edge - y_edge != 3)
+      fail($sformatf("case pm1: S3 taken %0d edges after Y", third_edge - y_edge));
+    if (answered_with(third_id, y_header) == answered_with(later_id, y_header))
+      fail("case pm1: Y not matched exactly once by S3 and the later search");
   endtask
 
   initial begin
@@ -698,6 +892,17 @@ module umq_slice_tb;
     random_phase(800, 45, 30, 64);
     check_rest();
     drain();
+
+    // directed cases, each from an empty ring
+    flush_phase();
+    pending_pair_phase();
+    check_rest();
+    flush_phase();
+    staged_latency_phase();
+    check_rest();
+    flush_phase();
+    pm1_phase();
+    check_rest();
 
     if (waiting.size() != 0) fail($sformatf("%0d searches never answered", waiting.size()));
     $display("seed %0d: %0d cycles, %0d inserts, %0d searches, %0d matches, %0d misses, %0d latency checks", seed,
