@@ -2,9 +2,9 @@ Design review
 =============
 
 This table keeps every fault found in the review of the plan before design
-work (DR-1 to DR-17) and in the second review of the plan (R-1 to R-5), each
-with its failing case, severity, fix or reason for none, and the test or check
-that covers it.
+work (DR-1 to DR-17), in the second review of the plan (R-1 to R-5) and in a
+reading of the frozen slice RTL (B-1 and B-2), each with its failing case,
+severity, fix or reason for none, and the test or check that covers it.
 
 The last column names the bench runs (``+test=NAME``) and the project's own
 checks that cover each row. Their results stand in the README. A row marked
@@ -219,3 +219,29 @@ exist yet.
        upright ``fakeram_256x64`` macros (46.44 um), and the top is widened
        to 373.68 x 280.26 um to keep 4:3.
      - floorplan check of the slice (``make slice-check``) and of the top
+   * - B-1
+     - serious
+     - Inserts X and Y of one context wait for their bitmap updates behind
+       wildcard removals. X shares the search's source row without matching,
+       and Y matches. A search accepted five or more edges after Y sees no
+       candidate in its copies, and the insert queue offers only its oldest
+       pending match, X. X is rejected, ``more`` counted one pending pick at
+       most, and the walk answers no match while Y is present. The Murphi
+       pipeline model found the same walk as PM-1 with a window of three
+       edges.
+     - The insert queue also reports a second pending match, which sets
+       ``more``, so every staged header that the rows select is tried in age
+       order. The slice is rebuilt for it.
+     - slice bench case ``pending_pair`` (fails on the frozen RTL), ``pm1``,
+       the slice pipeline model with a window of three edges
+       (``umq_pipeline_window3``)
+   * - B-2
+     - minor
+     - A search with ANY_SOURCE and ANY_TAG sees a staged header both in its
+       copies, whose wildcard sides are all ones, and as the insert queue's
+       pending pick. ``more`` counts it twice, so a no-match after one
+       rejected candidate comes one round (3 cycles) later than the latency
+       that the Interface document states.
+     - A pending pick whose slot a half's copy already shows is not counted
+       again, in the same change as B-1.
+     - slice bench case ``staged_latency`` (fails on the frozen RTL)

@@ -217,7 +217,10 @@ below are stated per slice.
 * Every accepted search is answered exactly once, except across a core reset.
 * Visibility. A search accepted 5 or more edges after an insert must find that
   header if the header matches and is still present. For a search accepted 0
-  to 4 edges after the insert, whether it finds the header is free.
+  to 4 edges after the insert, whether it finds the header is free, and the
+  reference model accepts both answers. The slice tries every staged header
+  that the search's rows select, so in the sequence PM-1 of the Models
+  document the search accepted three edges after the insert finds it.
 * A search may also find a header that was staged after the search was
   accepted, while the search was still walking its candidates. It never finds
   a header whose insert was accepted at or after the edge at which its own

@@ -161,6 +161,7 @@ Run                         Arbitration   Live   Response  Sources  Inserts
 ``umq_pipeline``            base          2      one edge  2        any
 ``umq_pipeline_span3``      base          3      none      1        5
 ``umq_pipeline_eco_a``      ECO A         3      none      1        5
+``umq_pipeline_window3``    base          3      none      1        5
 ==========================  ============  =====  ========  =======  =======
 
 Two live slots always lie in different halves, so a header and an insert in
@@ -222,15 +223,16 @@ Edge  Accepted                                  Effect
                                                 finds X and Y pending
 ====  ========================================  ==============================
 
-S3 answers no match, although Y matches. The Interface document allows this
-answer, because S3 was accepted three edges after Y (sections Matching and Requests
-that meet). With the interface's own window
-of five edges every run passes, so the design is left as it is. A miss for a
-search accepted five or more edges after the insert would need Y's update to
-wait longer than the model allows, for example behind landing entries of the
-eight-entry insert queue, and has not been checked. The case is not yet a
-bench case. As one, S3 may answer either way, and a later search for t0 must
-find Y.
+On the frozen RTL S3 answers no match, although Y matches. The Interface
+document allows this answer, because S3 was accepted three edges after Y
+(sections Matching and Requests that meet). The same walk also misses for a
+search accepted five or more edges after Y, when the updates of X and Y wait
+behind wildcard removals (finding B-1 of the Design review), which breaks the
+five-edge rule. The combine now counts a second pending match in ``more``, as
+the RTL does, so the walk tries Y after rejecting X. The run
+``umq_pipeline_window3`` repeats ``umq_pipeline_span3`` with the window of three
+edges and must pass. The sequence is the slice bench case ``pm1``, in which S3
+now matches Y, and ``pending_pair`` is the five-edge case.
 
 Fault check
 -----------

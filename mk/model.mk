@@ -13,10 +13,11 @@ MODEL_SPAN3_SET := $(subst $(model_space),+,$(MODEL_SPAN3))
 MODEL_VARIANTS := \
   umq_pipeline_span3:$(MODEL_SPAN3_SET) \
   umq_pipeline_eco_a:$(MODEL_SPAN3_SET)+ARBITRATION=1 \
+  umq_pipeline_window3:$(MODEL_SPAN3_SET)+VISIBILITY=3 \
   umq_pipeline_no_forwarding:$(MODEL_SPAN3_SET)+FAULT=1 \
   umq_pipeline_removal_last:$(MODEL_SPAN3_SET)+FAULT=2
 
-MODEL_RUNS := umq_messages umq_pipeline umq_pipeline_span3 umq_pipeline_eco_a
+MODEL_RUNS := umq_messages umq_pipeline umq_pipeline_span3 umq_pipeline_eco_a umq_pipeline_window3
 
 # faults and the property that each must break
 MODEL_FAULTS := umq_pipeline_no_forwarding:no.header.lost\|held.copies.cover\|must.see \

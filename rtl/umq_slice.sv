@@ -102,6 +102,7 @@ module umq_slice
   header_t          pool_write_data;
   logic             bypass_hit;
   logic             pending_found;
+  logic             pending_several;
   logic [SLOT_BITS-1:0] pending_slot;
 
   // search queue
@@ -267,6 +268,7 @@ module umq_slice
     .source_row       (active_source_row),
     .tag_row          (active_tag_row),
     .pending_found    (pending_found),
+    .pending_several  (pending_several),
     .pending_slot     (pending_slot)
   );
 
@@ -395,6 +397,7 @@ module umq_slice
     .rejected_odd  (rejected_odd),
     .age_odd       (age_odd),
     .pending_found (pending_found),
+    .pending_several (pending_several),
     .pending_slot  (pending_slot),
     .head          (head),
     .found         (found),

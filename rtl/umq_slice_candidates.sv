@@ -17,6 +17,7 @@ module umq_slice_candidates
   input  logic [HALF-1:0]   rejected_odd,
   input  logic [HALF-1:0]   age_odd,
   input  logic              pending_found,
+  input  logic              pending_several,
   input  logic [SLOT_BITS-1:0] pending_slot,
   input  logic [SLOT_BITS-1:0] head,
 
@@ -75,12 +76,23 @@ module umq_slice_candidates
   assign pick[1] = key_valid[1] & ~pick[0] & (~key_valid[2] | (key[1] < key[2]));
   assign pick[2] = ~pick[0] & ~pick[1];
 
-  // a second candidate in a half shows in its full tree, wherever the head splits it
+  // more: a second distinct candidate. A second candidate in a half shows in its full tree,
+  // wherever the head splits it. The queue offers only its oldest pending match, so a
+  // second pending match counts on its own. A pending pick whose slot the copies already
+  // show (a staged header under a search with both wildcards, or a done source write) is
+  // the same candidate and does not count twice.
+  logic [1:0] same_slot;
+
+  assign same_slot[0] = key[0][SLOT_BITS-1:0] == pending_slot;
+  assign same_slot[1] = key[1][SLOT_BITS-1:0] == pending_slot;
+
   assign found = |key_valid;
   assign slot  = ({SLOT_BITS{pick[0]}} & key[0][SLOT_BITS-1:0])
                | ({SLOT_BITS{pick[1]}} & key[1][SLOT_BITS-1:0])
                | ({SLOT_BITS{pick[2]}} & key[2][SLOT_BITS-1:0]);
-  assign more  = half_several[0] | half_several[1]
-               | (key_valid[0] & key_valid[1]) | (key_valid[0] & key_valid[2]) | (key_valid[1] & key_valid[2]);
+  assign more  = half_several[0] | half_several[1] | (key_valid[0] & key_valid[1])
+               | (key_valid[0] & key_valid[2] & ~same_slot[0])
+               | (key_valid[1] & key_valid[2] & ~same_slot[1])
+               | (key_valid[2] & pending_several);
 
 endmodule

@@ -44,6 +44,7 @@ module umq_slice_insert_queue
   input  logic [ROW_W-1:0]       source_row,
   input  logic [ROW_W-1:0]       tag_row,
   output logic                   pending_found,
+  output logic                   pending_several,
   output logic [SLOT_BITS-1:0]      pending_slot
 );
 
@@ -209,9 +210,10 @@ module umq_slice_insert_queue
                        & (any_source | (entry_source_row[e] == source_row))
                        & (any_tag | (entry_tag_row[e] == tag_row));
     end
-    pending_pick  = oldest_of(pending_match, oldest);
-    pending_found = pending_pick[3];
-    pending_slot  = slot[pending_pick[2:0]];
+    pending_pick    = oldest_of(pending_match, oldest);
+    pending_found   = pending_pick[3];
+    pending_several = (pending_match & (pending_match - 1'b1)) != '0;
+    pending_slot    = slot[pending_pick[2:0]];
   end
 
   // pointers and flags

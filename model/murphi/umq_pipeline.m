@@ -269,6 +269,7 @@ var
   more: boolean;
   slot: Slot;
   pending_entry: EntryCount;
+  pending_count: EntryCount;
 
   -- pool
   bypass_request: boolean;
@@ -388,10 +389,12 @@ begin
     end;
 
     pending_entry := entry_count;
+    pending_count := 0;
     for e: Entry do
       if e < entry_count then
         if entries[e].bitmap_pending & !entries[e].rejected
            & (active.any_source | entries[e].header.source = active.source) then
+          pending_count := pending_count + 1;
           if pending_entry = entry_count then
             pending_entry := e;
           end;
@@ -421,7 +424,11 @@ begin
       end;
     end;
     found := keys > 0;
-    more := several | keys > 1;
+    -- a second distinct candidate: a second pending match counts on its own, and a
+    -- pending pick whose slot a half's key already shows does not count twice
+    more := several | pending_count > 1 | (key_found[0] & key_found[1])
+          | (key_found[2] & key_found[0] & key_slot[0] != key_slot[2])
+          | (key_found[2] & key_found[1] & key_slot[1] != key_slot[2]);
     if found then slot := key_slot[best]; else undefine slot; end;
   end;
 
