@@ -26,10 +26,10 @@ ci-flow-early: ci-flow ci-early
 ci-function: ci-slice-function ci-top-function
 
 ci-slice-function:
-	$(SIGNOFF_RUN) signoff/umq_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/umq_slice-function
+	$(SIGNOFF_RUN) signoff/umq_slice.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/umq_slice-function
 
 ci-top-function:
-	$(SIGNOFF_RUN) signoff/umq_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/umq_top-function
+	$(SIGNOFF_RUN) signoff/umq_top.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/umq_top-function
 
 ci-flow: slice-ci
 

@@ -1,27 +1,7 @@
 # the placed slice and the flow's settings against the floorplan and scan targets of the plan;
 # run by 'make run' of the flow, with CHECK_DB naming an .odb or a .def
-set database $::env(CHECK_DB)
-if {[file extension $database] eq ".def"} {
-  read_lef $::env(TECH_LEF)
-  read_lef $::env(SC_LEF)
-  foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
-  read_def $database
-} else {
-  read_db $database
-}
-set block [ord::get_db_block]
-set failures 0
-
-proc microns {dbu} { return [ord::dbu_to_microns $dbu] }
-
-proc check {ok text} {
-  if {$ok} {
-    puts "pass  $text"
-  } else {
-    puts "FAIL  $text"
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] check_lib.tcl]
+set block [open_floorplan_check]
 
 # targets
 set utilization 46.0

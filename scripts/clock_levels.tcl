@@ -18,9 +18,14 @@ proc instance_of {pin} {
   return [get_full_name [get_cells -of_objects $pin]]
 }
 
-# flops whose data pins a start pin reaches through wires and logic, without leaving
-# the instances under the prefix
-proc flops_after {pins prefix} {
+# flops that the pins reach through wires and logic, without leaving the instances under
+# the prefix: forwards to their data pins, or backwards to their outputs
+proc flops_reached {pins prefix direction} {
+  if {$direction eq "forwards"} {
+    lassign {out_edge_iterator to_pin} edges_of far_pin
+  } else {
+    lassign {in_edge_iterator from_pin} edges_of far_pin
+  }
   set found {}
   set seen {}
   set queue $pins
@@ -30,7 +35,7 @@ proc flops_after {pins prefix} {
     if {[dict exists $seen $name]} continue
     dict set seen $name 1
     if {$prefix ne "" && ![string match $prefix* $name]} continue
-    if {![$pin is_top_level_port]} {
+    if {$direction eq "forwards" && ![$pin is_top_level_port]} {
       set inst [instance_of $pin]
       if {[dict exists $::clock_pin $inst] && [get_property $pin direction] eq "input"} {
         dict set found $inst 1
@@ -38,41 +43,16 @@ proc flops_after {pins prefix} {
       }
     }
     foreach vertex [$pin vertices] {
-      set edges [$vertex out_edge_iterator]
-      while {[$edges has_next]} {
-        set edge [$edges next]
-        if {[$edge role] ni {wire combinational}} continue
-        set next [$edge to_pin]
-        if {![sta::is_clock $next]} { lappend queue $next }
-      }
-      $edges finish
-    }
-  }
-  return [dict keys $found]
-}
-
-# flops whose outputs reach an end pin, walking backwards
-proc flops_before {pins prefix} {
-  set found {}
-  set seen {}
-  set queue $pins
-  while {[llength $queue]} {
-    set queue [lassign $queue pin]
-    set name [get_full_name $pin]
-    if {[dict exists $seen $name]} continue
-    dict set seen $name 1
-    if {$prefix ne "" && ![string match $prefix* $name]} continue
-    foreach vertex [$pin vertices] {
-      set edges [$vertex in_edge_iterator]
+      set edges [$vertex $edges_of]
       while {[$edges has_next]} {
         set edge [$edges next]
         set role [$edge role]
-        if {$role eq "Reg Clk to Q"} {
+        if {$direction eq "backwards" && $role eq "Reg Clk to Q"} {
           set inst [instance_of $pin]
           if {[dict exists $::clock_pin $inst]} { dict set found $inst 1 }
         } elseif {$role in {wire combinational}} {
-          set previous [$edge from_pin]
-          if {![sta::is_clock $previous]} { lappend queue $previous }
+          set next [$edge $far_pin]
+          if {![sta::is_clock $next]} { lappend queue $next }
         }
       }
       $edges finish
@@ -115,7 +95,7 @@ set outputs {}
 foreach port [all_outputs] {
   if {[lsearch -exact $skip_ports [get_full_name $port]] < 0} { lappend outputs [sta::get_port_pin $port] }
 }
-dict set groups top [lsort -unique [concat [flops_after $inputs ""] [flops_before $outputs ""]]]
+dict set groups top [lsort -unique [concat [flops_reached $inputs "" forwards] [flops_reached $outputs "" backwards]]]
 
 # slice registers behind each slice port
 foreach inst $blocks {
@@ -130,7 +110,7 @@ foreach inst $blocks {
       lappend before {*}$leaves
     }
   }
-  dict set groups $inst [lsort -unique [concat [flops_after $after $inst/] [flops_before $before $inst/]]]
+  dict set groups $inst [lsort -unique [concat [flops_reached $after $inst/ forwards] [flops_reached $before $inst/ backwards]]]
 }
 
 # arrivals by clock

@@ -5,6 +5,7 @@ set top [$block getName]
 set out $::env(FLUSH_OUT)
 
 if {[info exists ::env(FLUSH_FAULT)] && $::env(FLUSH_FAULT) ne ""} {
+  source [file join [file dirname [info script]] check_lib.tcl]
   source $::env(FLUSH_FAULT)
 }
 

@@ -1,20 +1,7 @@
 # floorplan of the top against its plan, on the database in CHECK_DB; every miss is
 # listed before the run fails
-read_db $::env(CHECK_DB)
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set failures 0
-
-proc microns {dbu} { return [ord::dbu_to_microns $dbu] }
-
-proc check {ok text} {
-  if {$ok} {
-    puts "pass  $text"
-  } else {
-    puts "FAIL  $text"
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] .. .. scripts check_lib.tcl]
+set block [open_floorplan_check]
 
 # targets
 set aspect [expr {4.0 / 3.0}]
