@@ -1,7 +1,8 @@
 POWER_DIR = build/power
 POWER_TOP_DB ?= $(CURDIR)/$(TOP)/6_final.odb
 POWER_IR = python3 scripts/ir_spread.py --db $(POWER_TOP_DB) --config signoff/umq_top.toml \
-  --power $(SIGNOFF_OUT)/umq_top/power/instances.tsv --block umq_slice=$(SIGNOFF_OUT)/umq_slice/report.json
+  --power $(SIGNOFF_OUT)/umq_top/power/instances.tsv --block umq_slice=$(SIGNOFF_OUT)/umq_slice/report.json \
+  --block-ir umq_slice=$(SIGNOFF_OUT)/umq_slice/ir
 
 .PHONY: ir-top ir-top-fault ir-python
 
@@ -9,8 +10,8 @@ POWER_IR = python3 scripts/ir_spread.py --db $(POWER_TOP_DB) --config signoff/um
 ir-python:
 	@python3 -c "import numpy, scipy" 2>/dev/null || python3 -m pip install --quiet numpy scipy
 
-# static drop at the top with each slice's current spread over its M6 supply pins, from
-# the power of both sign-off runs
+# static drop at the top with each slice's current at its own M6 pin vias, as the slice's
+# sign-off ir gives them, scaled to the slice's sign-off power
 ir-top: ir-python
 	$(POWER_IR) --out $(POWER_DIR)/ir_top
 

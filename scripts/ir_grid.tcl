@@ -13,7 +13,7 @@ dict for {layer value} $ohms { [$tech findLayer $layer] setResistance $value }
 
 # terminals: the solver joins each one at the centre of its pin shapes
 set terminals [open $::env(IR_OUT)/terminals.tsv w]
-puts $terminals "instance\tmaster\tblock\tnet\tx\ty\tbox"
+puts $terminals "instance\tmaster\tblock\tnet\tx\ty\tbox\torient\torigin"
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   foreach iterm [$inst getITerms] {
@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set outline "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-    puts $terminals "[$inst getName]\t[$master getName]\t[expr {[$master isBlock] ? 1 : 0}]\t[$net getName]\t$x\t$y\t$outline"
+    puts $terminals "[$inst getName]\t[$master getName]\t[expr {[$master isBlock] ? 1 : 0}]\t[$net getName]\t$x\t$y\t$outline\t[$inst getOrient]\t[$inst getOrigin]"
   }
 }
 close $terminals
