@@ -172,18 +172,21 @@ set.
 Results
 -------
 
-The runs below were made with ``make model``, with four verifier threads
-each on a machine that other jobs were also using. Times are wall-clock
-seconds of the verifier run alone.
+The runs below were made with ``make model`` at commit 4c776a1, with four
+verifier threads each on a machine that other jobs were also using. Times are
+wall-clock seconds of the verifier run alone.
 
 ==========================  ==========  ======  ========
 Run                         States      Time    Result
 ==========================  ==========  ======  ========
-``umq_messages``            5,219,597   102 s   no error
-``umq_pipeline``            1,559,896   111 s   no error
-``umq_pipeline_span3``      2,054,955   141 s   no error
-``umq_pipeline_eco_a``      1,982,482   125 s   no error
+``umq_messages``            5,219,597   124 s   no error
+``umq_pipeline``            1,542,496   122 s   no error
+``umq_pipeline_span3``      1,893,131   163 s   no error
+``umq_pipeline_eco_a``      1,861,534   156 s   no error
+``umq_pipeline_window3``    1,344,258   109 s   no error
 ==========================  ==========  ======  ========
+
+``make model-fault`` stopped each fault variant on its named property.
 
 Counterexamples
 ---------------
