@@ -35,7 +35,7 @@ $(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.odb flow/umq_slice/outline.tcl flow/u
 	$(SLICE_ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 slice-gp: $(SLICE)/3_3_place_gp.odb
-$(SLICE)/3_3_place_gp.odb: $(SLICE)/2_floorplan.odb flow/umq_slice/scan.tcl flow/lib/stitch.tcl
+$(SLICE)/3_3_place_gp.odb: $(SLICE)/2_floorplan.odb flow/umq_slice/scan.tcl flow/umq_slice/chains.tcl flow/lib/stitch.tcl
 	$(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 slice-place: $(SLICE)/3_place.odb
@@ -43,7 +43,7 @@ $(SLICE)/3_place.odb: $(SLICE)/3_3_place_gp.odb flow/lib/place_repair.tcl
 	$(SLICE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 slice-cts: $(SLICE)/4_cts.odb
-$(SLICE)/4_cts.odb: $(SLICE)/3_place.odb flow/umq_slice/clock.tcl flow/lib/clock.tcl flow/lib/post_cts.tcl
+$(SLICE)/4_cts.odb: $(SLICE)/3_place.odb flow/umq_slice/clock.tcl flow/umq_slice/chains.tcl flow/lib/clock.tcl flow/lib/post_cts.tcl flow/lib/stitch.tcl
 	$(SLICE_ORFS) do-cts
 
 slice-grt: $(SLICE)/5_1_grt.odb

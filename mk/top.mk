@@ -35,7 +35,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb flow/umq_top/outline.tcl flow/umq_top
 	$(TOP_ORFS_IDEAL) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 top-gp: $(TOP)/3_3_place_gp.odb
-$(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb flow/umq_top/scan.tcl flow/lib/stitch.tcl
+$(TOP)/3_3_place_gp.odb: $(TOP)/2_floorplan.odb flow/umq_top/scan.tcl flow/umq_top/chains.tcl flow/lib/stitch.tcl
 	$(TOP_ORFS_IDEAL) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 top-place: $(TOP)/3_place.odb
@@ -43,7 +43,7 @@ $(TOP)/3_place.odb: $(TOP)/3_3_place_gp.odb
 	$(TOP_ORFS_IDEAL) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 top-cts: $(TOP)/4_cts.odb
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/umq_top/clock.tcl flow/umq_top/post_cts.tcl flow/umq_top/clock_arrival.tcl flow/lib/clock.tcl
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/umq_top/clock.tcl flow/umq_top/post_cts.tcl flow/umq_top/clock_arrival.tcl flow/umq_top/chains.tcl flow/lib/clock.tcl flow/lib/stitch.tcl
 	$(TOP_ORFS) do-cts
 
 top-grt: $(TOP)/5_1_grt.odb

@@ -14,6 +14,12 @@ estimate_parasitics -placement
 split_branch_registers
 pad_early_leaves
 
+# scan chains in clock leaf order
+source $::env(FLOW_LIB)/stitch.tcl
+source $::env(SCAN_CHAINS_TCL)
+restitch_by_leaf $chains
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

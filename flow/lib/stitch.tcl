@@ -211,3 +211,108 @@ proc stitch_scan_chains {chains} {
   # the enable reaches every scan flop within the port budget of the functional mode
   fanout_tree $scan_enable {{BUFx6f_ASAP7_75t_L 24} {BUFx12f_ASAP7_75t_L 12}} scan_enable
 }
+
+# the flop or port that feeds a scan input, past buffers
+proc scan_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "NULL"} { return {} }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} { return [list flop $inst] }
+    if {![string match BUF* [[$inst getMaster] getName]]} { return {} }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+# buffers left without a load by a restitch
+proc remove_loadless_buffers {net} {
+  while {$net ne "NULL"} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads || [llength [$net getBTerms]]} return
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} return
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# chains are stitched at placement, before there are clock leaves, so most hops join two
+# leaves and their hold checks see the derate on both branches below the common buffer;
+# after the tree is built each chain takes its flops leaf by leaf, in the order in which
+# the chain first reached each leaf, and keeps its order inside a leaf
+proc restitch_by_leaf {chains} {
+  set block [ord::get_db_block]
+  set next {}
+  set first {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set si [$inst findITerm SI]
+    if {[$si getNet] eq "NULL"} continue
+    lassign [scan_source $si] kind source
+    if {$kind eq "flop"} {
+      dict set next [$source getName] $inst
+    } elseif {$kind eq "port"} {
+      dict set first $source $inst
+    }
+  }
+
+  foreach chain $chains {
+    lassign $chain clock scan_in scan_out
+    if {![dict exists $first $scan_in]} {
+      utl::error FLW 907 "no scan flop is fed from $scan_in"
+    }
+    set order {}
+    set flop [dict get $first $scan_in]
+    while {$flop ne ""} {
+      lappend order $flop
+      set name [$flop getName]
+      set flop [expr {[dict exists $next $name] ? [dict get $next $name] : ""}]
+      if {[llength $order] > [llength [$block getInsts]]} {
+        utl::error FLW 908 "chain from $scan_in does not end"
+      }
+    }
+
+    set leaves {}
+    foreach flop $order { dict lappend leaves [[$flop findITerm CLK] getNet] $flop }
+    set crossings_before 0
+    for {set index 1} {$index < [llength $order]} {incr index} {
+      if {[[[lindex $order $index] findITerm CLK] getNet] ne [[[lindex $order [expr {$index - 1}]] findITerm CLK] getNet]} {
+        incr crossings_before
+      }
+    }
+
+    set end [port_driver $scan_out]
+    set previous [port_net $scan_in]
+    set old {}
+    dict for {leaf flops} $leaves {
+      foreach flop $flops {
+        set si [$flop findITerm SI]
+        lappend old [$si getNet]
+        $si disconnect
+        $si connect $previous
+        set previous [[$flop findITerm QN] getNet]
+      }
+    }
+    lappend old [$end getNet]
+    $end disconnect
+    $end connect $previous
+    foreach net $old { remove_loadless_buffers $net }
+    utl::info FLW 909 "chain $scan_in -> $scan_out: [llength $order] flops on [dict size $leaves] leaves, $crossings_before leaf crossings before"
+  }
+}

@@ -21,6 +21,7 @@ export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.56
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
+export SCAN_CHAINS_TCL = $(BLOCK_DIR)/chains.tcl
 export POST_RESIZE_TCL = $(FLOW_LIB)/place_repair.tcl
 
 # clock tree

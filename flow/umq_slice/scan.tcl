@@ -1,8 +1,4 @@
 source $::env(FLOW_LIB)/stitch.tcl
+source $::env(SCAN_CHAINS_TCL)
 
-stitch_scan_chains {
-  {core_clk scan_in[0] scan_out[0]}
-  {core_clk scan_in[1] scan_out[1]}
-  {core_clk scan_in[2] scan_out[2]}
-  {core_clk scan_in[3] scan_out[3]}
-}
+stitch_scan_chains $chains

@@ -44,6 +44,7 @@ export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export SLEW_MARGIN = 20
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
+export SCAN_CHAINS_TCL = $(BLOCK_DIR)/chains.tcl
 
 # clock tree
 # extraction after detailed routing reads hold on the scan paths up to 15 ps worse than

@@ -42,29 +42,35 @@ pad_early_leaves
 
 # balance at the slow corner
 # a stage of delay goes in ahead of the register tree, or ahead of both trunk arms when the
-# registers are the late side, until the two sides are within half a stage; the slice's
-# tree is a buffer tree as well, so the fast corner follows closely
-set shortfall [dict get [balance_report] slow]
+# registers are the late side; the slice's tree is a buffer tree as well, so the fast
+# corner follows closely. In run c01 the routed top registers came out 16 ps earlier
+# than this placement estimate while the slice registers matched their view, so the top
+# registers are taken to at least 16 ps past the slice registers here, and at most one
+# stage further
+set routed_offset 16
+set shortfall [expr {[dict get [balance_report] slow] + $routed_offset}]
 if {$shortfall > 0} {
   set early {clk_registers_root}
 } else {
   set early {clk_trunk_west clk_trunk_east}
 }
-# a stage with a short load takes about 30 ps at the slow corner, until one is measured
-set stage_delay 30
 set added 0
-while {abs($shortfall) > $stage_delay / 2} {
+while {($early eq "clk_registers_root" && $shortfall > 0) || ($early ne "clk_registers_root" && $shortfall < -30)} {
   if {$added == 20} {
     utl::error FLW 953 [format "clock sides still %.1f ps apart after 20 delay stages" $shortfall]
   }
   delay_stage $early
   incr added
-  set before $shortfall
-  set shortfall [dict get [balance_report] slow]
-  set stage_delay [expr {abs($before - $shortfall)}]
-  if {$shortfall * $before < 0} break
+  set shortfall [expr {[dict get [balance_report] slow] + $routed_offset}]
 }
-utl::info FLW 955 [format "%d delay stages ahead of %s, %.1f ps left at the slow corner" $added [join $early " and "] $shortfall]
+utl::info FLW 955 [format "%d delay stages ahead of %s, top registers %.1f ps past the target at the slow corner" \
+  $added [join $early " and "] [expr {-$shortfall}]]
+
+# scan chains in clock leaf order
+source $::env(FLOW_LIB)/stitch.tcl
+source $::env(SCAN_CHAINS_TCL)
+restitch_by_leaf $chains
+estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement

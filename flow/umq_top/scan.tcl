@@ -1,12 +1,7 @@
 source $::env(FLOW_LIB)/stitch.tcl
 
-# chains 0 to 3 run through the four slices in the RTL; the top adds two on core_clk
-# and one on fab_clk
-stitch_scan_chains {
-  {core_clk scan_in[4] scan_out[4]}
-  {core_clk scan_in[5] scan_out[5]}
-  {fab_clk scan_in[6] scan_out[6]}
-}
+source $::env(SCAN_CHAINS_TCL)
+stitch_scan_chains $chains
 
 # test_mode tree
 # the functional constraints hold test_mode at 0, so port buffering and slew repair pass
