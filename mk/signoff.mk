@@ -48,17 +48,38 @@ ci-slice-early: slice-gp
 ci-top-early: $(TOP_NETLIST)
 	$(SIGNOFF_RUN) signoff/umq_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/umq_top-early
 
-# full sign-off from the routed databases; the top runs even when the slice fails, and its
-# levels check reads the slice's report from $(SIGNOFF_OUT)/umq_slice
-signoff: slice-final slice-views top-final
-	$(SIGNOFF_RUN) signoff/umq_slice.toml --out $(SIGNOFF_OUT)/umq_slice; status=$$?; \
-	$(SIGNOFF_RUN) signoff/umq_top.toml --out $(SIGNOFF_OUT)/umq_top || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+# full sign-off from the routed databases, with independent steps side by side: the
+# slice's sign-off beside the top's flow, and the own checks beside the top's sign-off;
+# the top runs even when the slice fails, and its levels check reads the slice's report
+# from $(SIGNOFF_OUT)/umq_slice. Each part logs to build/signoff-logs.
+OWN_CHECK_THREADS ?= 4
+LAYOUT_CHECKS = reset-check slice-check top-check-6_final scan-flush-slice scan-flush-top vt-mix-slice vt-mix-top \
+  flat-timing clock-levels
+
+signoff:
+	@mkdir -p build/signoff-logs
+	$(MAKE) --no-print-directory slice-final slice-views
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-slice-only > build/signoff-logs/umq_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) --no-print-directory top-final || status=1; \
+	wait $$slice || status=1; \
+	tail -3 build/signoff-logs/umq_slice.log; \
+	$(MAKE) --no-print-directory -k -j $(OWN_CHECK_THREADS) $(LAYOUT_CHECKS) > build/signoff-logs/own-checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory signoff-top-only || status=1; \
+	$(MAKE) --no-print-directory ir-top || status=1; \
+	wait $$checks || status=1; \
+	cat build/signoff-logs/own-checks.log; \
 	exit $$status
 
 # the project's own checks of what the sign-off command does not measure
-.PHONY: own-checks
-own-checks: reset-check slice-check top-check-6_final scan-flush-slice scan-flush-top vt-mix-slice vt-mix-top flat-timing clock-levels ir-top
+.PHONY: own-checks signoff-slice-only signoff-top-only
+own-checks: $(LAYOUT_CHECKS) ir-top
+
+signoff-slice-only:
+	$(SIGNOFF_RUN) signoff/umq_slice.toml --out $(SIGNOFF_OUT)/umq_slice
+
+signoff-top-only:
+	$(SIGNOFF_RUN) signoff/umq_top.toml --out $(SIGNOFF_OUT)/umq_top
 
 signoff-slice: slice-final
 	$(SIGNOFF_RUN) signoff/umq_slice.toml --out $(SIGNOFF_OUT)/umq_slice

@@ -47,9 +47,6 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
 export SCAN_CHAINS_TCL = $(BLOCK_DIR)/chains.tcl
 
 # clock tree
-# extraction after detailed routing reads hold on the scan paths up to 15 ps worse than
-# global route does, so the top repairs hold with 20 ps of margin
-export HOLD_SLACK_MARGIN = 20
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 
