@@ -12,3 +12,4 @@ include mk/dft.mk
 include mk/levels.mk
 include mk/signoff.mk
 include mk/power.mk
+include mk/eco.mk

@@ -305,7 +305,7 @@ a slice number from 0 to 3.
 ===========  ====================  ======  =====  ===================================================
 Offset       Register              Access  Reset  Fields
 ===========  ====================  ======  =====  ===================================================
-0x000        ``CTRL``              RW      0      [0] ``MISS_STRICT``, [1] ``TABLE_COPY`` (table window reads copy A when 0, copy B when 1)
+0x000        ``CTRL``              RW      0      [0] ``MISS_STRICT``, [1] ``TABLE_COPY`` (table window reads copy A when 0, copy B when 1), [2] ``ANY_TAG_EXCLUDE`` in ECO B (section ECO revisions)
 0x004        ``STATUS``            RO      0      [0] ``TABLE_READY`` (table clear done), [7:4] ``SLICE_READY`` (bit 4+s: slice s has cleared its bitmaps and is not flushing), [11:8] ``SLICE_FLUSHED`` (bit 8+s: slice s is flushed and empty)
 0x008        ``ERROR``             RW1C    0      Sticky. [0] an insert was dropped, [1] a search was answered unknown context, [7:4] bit 4+s: the ring of slice s reached a span of 256
 0x010 + 4s   ``SLICE_CTRL[s]``     RW      0      [0] ``FLUSH``, [1] ``STOP_INSERTS``
@@ -553,20 +553,120 @@ Software rules
 ECO revisions
 -------------
 
-Two changes ship as ECOs on the routed base design. In ECO A the bitmap ports
-of a slice give inserts priority over searches once three of its four staging
-entries are full, and keep that until only one is full. Removals stay ahead of
-inserts. During a burst of inserts to one slice, a search of that slice can
-wait until the burst ends or the ring fills, which is up to about 384 cycles
-beyond its normal latency. A slice can hold three or four insert entries under
-the rated load, so the rule can act there too, and the 13-cycle bound of the
-rated load is not stated for ECO A.
+The second stepping adds two ECOs to the routed base design. ECO A changes
+the ranks of inserts and searches on the bitmap ports of each slice, and ECO B
+adds ``CTRL[2]``. Either can ship alone or both together, and the rules of the
+sections above hold in each revision except where this section replaces them.
+With ``CTRL[2]`` at 0, ECO B changes no transfer, response or cycle count.
 
-ECO B adds ``CTRL[2]`` (``ANY_TAG_EXCLUDE``, RW, reset 0). A search captures
-the bit when it enters its slice and keeps that value for its whole walk. With
-the bit captured as 1, a search with ``srch_any_tag`` high does not match a
-header whose tag bit 31 is set, and such a header counts as a rejected
-candidate. In the base design ``CTRL[2]`` reads 0 and ignores writes.
+ECO A, insert priority
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice has an insert priority state, held in one flop, which sets the
+order in which the users of a bitmap macro get its port.
+
+=========  ====================================================================
+State      Order on the bitmap ports
+=========  ====================================================================
+clear      removals, then search row reads, then the update engines
+set        removals, then the update engines, then search row reads
+=========  ====================================================================
+
+A removal is the write-back of the held rows of a search that matched, which
+can take place at one edge only. The update engines set the bits of inserts
+and clear the wildcard side of a removal, and each engine takes a waiting
+removal ahead of an insert, so removals come before inserts in both states.
+The clear state works as the base design does. The base design ranks
+searches above removals, but there the two never ask for a port in the same
+cycle, because a search asks only while its slice is idle or the search in
+progress is at its compare. In ECO A they meet only when a refused search asks
+again, as described below, and the removal goes first.
+
+The state is loaded at every edge from q, the number of full staging entries
+in the cycle before that edge. It is set when q is 3 or more, cleared when q
+is 0 or 1, and kept when q is 2. The staging entries are the four oldest
+entries of the insert queue that hold an allocated slot. An entry is full from
+the edge at which its slot is allocated, the edge after the slice takes its
+insert, until the edge at which its bitmap update writes its rows or a match
+cancels that update.
+
+An entry whose bitmap update is done and that only waits to leave the queue,
+for its pool write or behind an older entry, does not count as full. It asks
+for no bitmap port, so ranking inserts first on its account would take cycles
+from searches without speeding any insert. The state thus follows the
+backlog of bitmap updates, which is what holds the ports.
+
+The state is clear after a core reset. A flush empties the queue when it
+discards the headers, and the state is clear from the edge after the one at
+which ``stat_discard_valid`` rises, through the 64-cycle bitmap clear that
+follows.
+
+The next search of a slice asks for its rows while the search in progress is
+at its compare (Design plan, section Search pipeline). In ECO A a search that
+is refused there asks again in the next cycle when the search in progress
+ends its walk there, or at its next compare when it goes on, and then in
+every cycle until it is granted, so each refusal costs it one cycle. In the
+cycle after the compare a search that reads a side written back by the
+removal of the search in progress is refused again.
+
+During a burst of inserts to one slice at the link rate the staging entries
+stay full, and the update engines of the two halves can hold the ports of
+both halves in every cycle. A search of that slice can then wait until the
+burst ends or the ring fills, which is about 384 cycles beyond its normal
+latency at the most. After a shorter burst the search goes on once one
+staging entry or none is full. Three full staging entries can also occur under
+the rated load, so the state can set there too, and neither the 13-cycle bound
+nor the latency formula of section Latency and throughput is stated for
+ECO A.
+
+The figures of ECO A come from measurement. The bench runs on the ECO A
+revision fill the table below, and until they do no figure of ECO A is stated.
+
+===================================  ===============================================  ============
+Figure                               Definition                                       ECO A
+===================================  ===============================================  ============
+insert cycles                        ``slice_insert_cycles`` of the workload run      not measured
+match cycles                         ``slice_match_cycles`` of the workload run       not measured
+match latency at the rated load      ``match_latency_cycles`` of the workload run     not measured
+longest search wait under an insert  cycles by which a search of that slice exceeds   not measured
+burst to one slice                   its latency on an idle slice
+link stall                           cycles with ``ins_ready`` or ``srch_ready`` low  not measured
+                                     during that burst
+===================================  ===============================================  ============
+
+ECO B, ANY_TAG exclusion
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO B adds ``CTRL[2]`` (``ANY_TAG_EXCLUDE``, RW, reset 0), which every slice
+receives on ``cfg_ctrl[2]``. A search captures the bit when its slice takes
+it, into its search queue entry, and uses the captured value at every compare
+of its walk. With the bit captured as 1, a search with ``srch_any_tag`` high
+does not match a header whose tag bit 31 (header bit 103) is 1. Such a header
+is a rejected candidate like any other header that the search's rows select
+and that does not match, and it stays present. The context and source rules
+are unchanged, and a search with ``srch_any_tag`` low is not affected.
+
+The oldest-match rule applies to the headers that the search does not
+exclude. A walk that meets only excluded headers answers no match (status 1),
+and the latency rules of section Latency and throughput apply with every
+excluded header counted as a rejected candidate, so on an idle slice a no-match
+after c rejected candidates, excluded or not, has a latency of 9 + 3(c - 1).
+Status 2 is not affected.
+
+The bit passes through three ``core_clk`` registers on its way to a search.
+Let W be the edge at which ``CTRL`` takes a write. The top's register stage
+drives the new value on ``cfg_ctrl[2]`` of every slice from W + 1, and the
+slice's pin register holds it from W + 2. A search that its slice takes at
+W + 3 or later uses the new value, which is every search accepted at the top
+at W + 1 or later, since a search reaches its slice two edges after
+acceptance (section Credits). A search that its slice took at W + 2 or
+earlier, whether still queued or walking, keeps the value it captured. W is
+the sixth rising edge of ``core_clk`` after the ``fab_clk`` edge that samples
+the write's address phase, or the seventh when the request synchronizer takes
+a second cycle. The first search that can see the new value is thus accepted
+at the seventh or eighth ``core_clk`` edge after the address phase, and every
+search accepted after the write's data phase has ended sees it. A write to
+``CTRL[2]`` changes no stored header.
 
 umq_slice
 ---------

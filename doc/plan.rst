@@ -661,28 +661,70 @@ ECO preparation
 
 Two changes arrive after netlist freeze as ECOs on the routed base database,
 each with at most 300 added or moved cells per slice and 100 at the top. The
-base flow leaves spare cells and whitespace where they land, and writes the
-routed database that each ECO script starts from. Each slice has one group of
-spare cells beside the bitmap port arbiter (4 scan flops) and one beside the
-full compare and the search queue (12 scan flops), and the top has one beside
-the control registers (8 scan flops). Each group also holds about 24 NAND,
-NOR, AOI, OAI, inverter and buffer cells with tied inputs, and partial
-placement blockages keep whitespace around it. New flops join existing clock
-leaves and scan chains.
+base flow writes the routed database that each ECO script starts from. The
+plan gives each slice one group of spare cells beside the bitmap port arbiter
+(4 scan flops) and one beside the full compare and the search queue (12 scan
+flops), and the top one beside the control registers (8 scan flops), each with
+about 24 NAND, NOR, AOI, OAI, inverter and buffer cells with tied inputs and
+partial placement blockages around it. The base flow does not place these
+groups yet, so an ECO script places its new cells in the whitespace next to
+their fan-in, and the flop counts below name the spares that each change
+would take. New flops join existing clock leaves and scan chains.
 
-ECO A changes only the ranks of searches and inserts in the bitmap port
-arbiter, and adds one hysteresis flop per slice. The flop is set when three or
-four staging entries are full and cleared when one or none is. While it is
-set the order is removals, then inserts, then searches. Removals stay ahead of
-inserts in both revisions, because a removal has exactly one edge at which its
-write-back can happen. With inserts above searches, this also puts removals
-above searches while the flop is set. A write-back comes one edge after the
-next search's row read. The two meet on one macro only through the read,
-modify and write of a wildcard side, which then costs that search one cycle.
+Each ECO is a patch to the frozen RTL, ``eco/eco_a.patch`` and
+``eco/eco_b.patch``. Either applies alone, and ECO B also applies on top of
+ECO A. ``make eco-a``, ``make eco-b`` and ``make eco-ab`` apply them to copies
+of ``rtl/`` and ``tb/`` under ``build/eco/``, and fail when a patch does not
+apply exactly. ``make eco-sim-a`` runs the top bench on the ECO A copy and
+``make eco-slice-sim-a`` the slice bench, and likewise for ``b`` and ``ab``.
+What each revision does at the ports and registers is specified in the
+interface document, section ECO revisions.
+
+ECO A
+~~~~~
+
+===================  =============================================  =====
+Block                Change                                         Flops
+===================  =============================================  =====
+bitmap port arbiter  removals ranked first, then searches and the   1
+                     update engines in the order that the insert
+                     priority flop selects
+search control       a search refused at the compare asks again in  1
+                     the resolve cycle that follows
+===================  =============================================  =====
+
+The insert priority flop is loaded from a count of the staging entries whose
+bitmap update is still pending, which the insert queue forms from its staging
+and pending flags (``update_backlog``, at most four of eight flags set). The
+count of entries in use, which the queue already drives to the credit report,
+would save that count, but it also counts the insert at the pins and the
+entries that only wait to retire. On the workload run it set the flop often
+enough under the rated load to raise the longest first-candidate latency to
+23 cycles, against 13 with the pending count. The two new flops would take two
+of the four spare flops beside the arbiter.
+
+The base arbiter ranks searches above removals, but the two never ask for a
+port in the same cycle there. A search asks while its slice is idle or while
+the search in progress is at its compare, and a write-back comes in the cycle
+after the decision. ECO A ranks removals first in both states, because the
+repeated request below can meet a write-back, which has exactly one edge at
+which it can happen. The read, modify and write of a wildcard side runs in an
+update engine and takes the engine's rank.
+
+In the base controller the next search's request in the compare cycle sets
+``next_loading`` when granted. Without the grant the controller goes from the
+resolve cycle to idle and asks again only from there, so a refusal cost two
+cycles. With ECO A an update engine can refuse that request, and the review of
+the ECO plan raised the extra cycle for the rated load. The patch adds the
+flop ``refused`` and lets the search ask in the resolve cycle that follows,
+going to its load step when granted, so each refusal costs one cycle. A
+search that reads a side written back in that cycle is refused there again,
+which is one more cycle for one more refusal.
 
 Under the rated load a slice can hold three or four insert entries (see
-Credits), so the flop can set there as well. Whether the 13-cycle bound then
-holds in ECO A is left to the slice pipeline model and the ECO A bench run.
+Credits), and three of them can wait for their updates, so the flop can set
+there as well. Whether the 13-cycle bound then holds in ECO A is left to the
+slice pipeline model and the ECO A bench run.
 
 The worst case for the backpressure assessment is a burst of inserts to one
 slice at the link rate, which the credits throttle to the rate at which the
@@ -703,21 +745,37 @@ inserts per half until the ring is full, 256 / 2       128
 longest wait of a search, 128 x 3                      384 cycles
 =====================================================  ==============
 
-A search can thus wait about 384 cycles beyond its normal latency. When the
-burst ends before the ring fills, the wait ends once staging drains to one
-entry, at most about 11 cycles after the last insert reaches the slice (seven
-of the eight queue entries at two per three cycles). In the base revision the
-same burst costs a search nothing, because searches rank first.
+When the burst ends before the ring fills, the wait ends once one staging
+entry or none still waits for its update, at most about 11 cycles after the
+last insert reaches the slice (seven of the eight queue entries at two per
+three cycles). In the base revision the same burst costs a search nothing,
+because searches rank first.
 
-ECO B adds ``CTRL[2]`` (``ANY_TAG_EXCLUDE``) at the top and carries it to every
-slice on ``cfg_ctrl[2]``, which the base top ties low. It takes one flop for
-the register bit and one per slice for the ``cfg_ctrl`` stage from the spares
-beside the control registers. Each search captures the bit with its queue
-entry when it enters the slice, and the full-compare stage adds one term, by
-which an ANY_TAG search with the bit captured does not match a header whose
-tag bit 31 is set. In the slice that needs a pin register for the bit, one flop
-per search queue entry and one for the search in progress, ten in all, which
-the twelve spare flops beside the compare provide.
+ECO B
+~~~~~
+
+==================  ===================================================  ===========
+Block               Change                                               Flops
+==================  ===================================================  ===========
+control registers   ``CTRL[2]``, read back with the other ``CTRL`` bits  1
+``cfg_ctrl`` stage  bit 2 of each slice's ``core_clk`` register, tied    4
+                    low at the slice in the base design
+slice pins          pin register of ``cfg_ctrl[2]``                      1 per slice
+search queue        the bit in each of the eight entries, written        8 per slice
+                    with the entry
+search control      the bit of the search in progress, loaded with       1 per slice
+                    its held rows
+full compare        one term, the captured bit and ``srch_any_tag``      none
+                    against tag bit 31 of the compared header
+==================  ===================================================  ===========
+
+The top would take five of its eight spare flops, and each slice ten of the
+twelve beside the compare and the search queue. The term joins the tag compare in the
+cycle of the full compare, so an excluded header is rejected, marked in the
+rejected mask and passed over like any other candidate that does not match,
+and no other stage changes. A write takes effect through the existing
+``CTRL`` write path, so its timing follows from the register stages and the
+clock crossing, as the interface document gives it.
 
 Each ECO is proved equivalent to the base RTL with its patch applied, and has
 its own sign-off configuration with the same limits and a ``[frozen]`` table.
