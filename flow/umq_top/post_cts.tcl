@@ -42,29 +42,52 @@ pad_early_leaves
 
 # balance at the slow corner
 # a stage of delay goes in ahead of the register tree, or ahead of both trunk arms when the
-# registers are the late side; the slice's tree is a buffer tree as well, so the fast
-# corner follows closely. In run c01 the routed top registers came out 16 ps earlier
-# than this placement estimate while the slice registers matched their view, so the top
-# registers are taken to at least 16 ps past the slice registers here, and at most one
-# stage further
-set routed_offset 16
-set shortfall [expr {[dict get [balance_report] slow] + $routed_offset}]
+# registers are the late side, and the last stage's size is then chosen to land nearest
+# the target; the slice's tree is a buffer tree as well, so the fast corner follows closely.
+# In run c01 the routed top registers came out 16 ps earlier than this placement estimate
+# while the slice registers matched their view. The flat session counts the top's port
+# budgets from a slice register, so the top registers are aimed 5 ps ahead of the slice
+# registers after routing: in c01, 23 ps ahead, an input path missed setup by 8.2 ps, and
+# in a trial 19 ps behind, the scan_in[5] input missed hold by 15.4 ps.
+set target_offset [expr {16 - 5}]
+set shortfall [expr {[dict get [balance_report] slow] + $target_offset}]
 if {$shortfall > 0} {
   set early {clk_registers_root}
 } else {
   set early {clk_trunk_west clk_trunk_east}
 }
+# a stage with a short load takes about 30 ps at the slow corner, until one is measured
+set stage_delay 30
 set added 0
-while {($early eq "clk_registers_root" && $shortfall > 0) || ($early ne "clk_registers_root" && $shortfall < -30)} {
+while {abs($shortfall) > $stage_delay / 2} {
   if {$added == 20} {
     utl::error FLW 953 [format "clock sides still %.1f ps apart after 20 delay stages" $shortfall]
   }
   delay_stage $early
   incr added
-  set shortfall [expr {[dict get [balance_report] slow] + $routed_offset}]
+  set before $shortfall
+  set shortfall [expr {[dict get [balance_report] slow] + $target_offset}]
+  set stage_delay [expr {abs($before - $shortfall)}]
+  if {$shortfall * $before < 0} break
 }
-utl::info FLW 955 [format "%d delay stages ahead of %s, top registers %.1f ps past the target at the slow corner" \
-  $added [join $early " and "] [expr {-$shortfall}]]
+
+# last stage's size
+if {$added} {
+  set stages [lmap name $early { lindex [dict get $::stages $name] 0 }]
+  set best [list [expr {abs($shortfall)}] [[[lindex $stages 0] getMaster] getName]]
+  foreach size {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
+    foreach stage $stages { $stage swapMaster [[ord::get_db] findMaster $size] }
+    estimate_parasitics -placement
+    set error [expr {abs([dict get [balance_report] slow] + $target_offset)}]
+    if {$error < [lindex $best 0]} { set best [list $error $size] }
+  }
+  foreach stage $stages { $stage swapMaster [[ord::get_db] findMaster [lindex $best 1]] }
+  estimate_parasitics -placement
+  set shortfall [expr {[dict get [balance_report] slow] + $target_offset}]
+  utl::info FLW 959 "last delay stage sized [lindex $best 1]"
+}
+utl::info FLW 955 [format "%d delay stages ahead of %s, %.1f ps left at the slow corner against a target %.1f ps past the slice registers" \
+  $added [join $early " and "] $shortfall $target_offset]
 
 # scan chains in clock leaf order
 source $::env(FLOW_LIB)/stitch.tcl
