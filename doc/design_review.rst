@@ -4,7 +4,9 @@ Design review
 This table keeps every fault found in the review of the plan before design
 work (DR-1 to DR-17), in the second review of the plan (R-1 to R-5) and in a
 reading of the frozen slice RTL (B-1 and B-2), each with its failing case,
-severity, fix or reason for none, and the test or check that covers it.
+severity, fix or reason for none, and the test or check that covers it. Rows
+E-1 to E-4 are cases from the review of the ECO revisions, entered once their
+bench case held.
 
 The last column names the bench runs (``+test=NAME``) and the project's own
 checks that cover each row. Their results stand in the README. A row marked
@@ -245,3 +247,30 @@ exist yet.
      - A pending pick whose slot a half's copy already shows is not counted
        again, in the same change as B-1.
      - slice bench case ``staged_latency`` (fails on the frozen RTL)
+   * - E-1
+     - none
+     - Under ECO A the insert priority state can set at the rated load, and
+       first-candidate latency could grow past the 13 cycles of the goal.
+     - None needed. ``match_latency_cycles`` is 13 on ECO A and on ECO A with
+       ECO B, with 4.00 cycles per insert and per match.
+     - ``+test=workload`` on ECO A and on ECO A with ECO B
+   * - E-3
+     - none
+     - Under ECO B, inserts X (tag 0x8000_0001) and Y (tag 0x0000_0001) of one
+       context and source wait for their bitmap updates behind wildcard
+       removals. An ANY_TAG search with the bit captured as 1, taken five
+       edges after Y, must pass over X and match Y through the second pending
+       match.
+     - None needed. The search matches Y, X stays present and a later search
+       for its exact tag matches it.
+     - slice bench case ``exclusion_pending`` (ECO B and ECO A with ECO B,
+       seeds 1 and 2)
+   * - E-4
+     - none
+     - Under ECO B, a search with ANY_SOURCE, ANY_TAG and the bit set whose
+       only candidate is a staged excluded header X could count X twice, as in
+       B-2, and answer one round late.
+     - None needed. The search answers no match 6 edges after the slice takes
+       it (9 at the top) with X taken 1 to 5 edges before.
+     - slice bench case ``exclusion_staged`` (ECO B and ECO A with ECO B,
+       seeds 1 and 2)

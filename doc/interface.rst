@@ -625,14 +625,20 @@ revision fill the table below, and until they do no figure of ECO A is stated.
 ===================================  ===============================================  ============
 Figure                               Definition                                       ECO A
 ===================================  ===============================================  ============
-insert cycles                        ``slice_insert_cycles`` of the workload run      not measured
-match cycles                         ``slice_match_cycles`` of the workload run       not measured
-match latency at the rated load      ``match_latency_cycles`` of the workload run     not measured
-longest search wait under an insert  cycles by which a search of that slice exceeds   not measured
+insert cycles                        ``slice_insert_cycles`` of the workload run      4.00
+match cycles                         ``slice_match_cycles`` of the workload run       4.00
+match latency at the rated load      ``match_latency_cycles`` of the workload run     13
+longest search wait under an insert  cycles by which a search of that slice exceeds   376
 burst to one slice                   its latency on an idle slice
-link stall                           cycles with ``ins_ready`` or ``srch_ready`` low  not measured
+link stall                           cycles with ``ins_ready`` or ``srch_ready`` low  501
                                      during that burst
 ===================================  ===============================================  ============
+
+The burst figures come from 300 inserts offered at the link rate to the empty
+slice 0 of the workload run, with one search a cycle offered round robin over
+the four slices. The burst took 573 cycles, ``srch_ready`` was low in 361 of
+them and ``ins_ready`` in 273, and the searches of the other slices exceeded
+their idle latency by 2 cycles at most once accepted.
 
 ECO B, ANY_TAG exclusion
 ~~~~~~~~~~~~~~~~~~~~~~~~
