@@ -51,8 +51,11 @@ $(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb
 	$(SLICE_ORFS) do-5_1_grt
 
 slice-route: $(SLICE)/5_route.odb
-$(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb
+# routed setup is repaired on the extracted database, which then stands as the routed one
+$(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb flow/lib/route_repair.tcl
 	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
+	cp $(SLICE)/5_4_repair.odb $(SLICE)/5_route.odb
 
 slice-final: $(SLICE)/6_final.gds
 $(SLICE)/6_final.gds: $(SLICE)/5_route.odb

@@ -1,0 +1,80 @@
+# setup repair on the routed database, from its extracted parasitics, by threshold voltage
+# swaps only: an SLVT cell has the footprint and pin shapes of its LVT twin, so every wire
+# stays in place. The resizer's own Vt-only sequence crashes here, so a cell that it sized
+# up takes the SLVT twin of its old size instead, and an added cell stops the stage.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+proc extracted_timing {stem} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$stem.spef
+  read_spef $::env(RESULTS_DIR)/$stem.spef
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+
+extracted_timing 5_4_before_repair
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  dict set before [$inst getName] [list [$master getName] [$master getWidth] [$master getHeight] {*}[$inst getLocation]]
+}
+
+# the resizer's swaps report each cell to the global router, which must be running
+source $::env(PLATFORM_DIR)/fastroute.tcl
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {![dict exists $before $name]} {
+    utl::error FLW 971 "repair added $name, which has no wires"
+  }
+  lassign [dict get $before $name] old width height x y
+  if {$old eq [$master getName]} continue
+  if {[list $x $y] ne [$inst getLocation]} {
+    utl::error FLW 972 "$name moved"
+  }
+  if {$width != [$master getWidth] || $height != [$master getHeight]} {
+    # an SLVT cell that was sized up goes back to its old size
+    set twin [regsub {_ASAP7_75t_[LR]$} $old _ASAP7_75t_SL]
+    set twin_master [[ord::get_db] findMaster $twin]
+    if {$twin_master eq "NULL"} {
+      utl::error FLW 972 "$name changed its outline from $old to [$master getName], and has no SLVT twin"
+    }
+    $inst swapMaster $twin_master
+    if {$twin eq $old} continue
+  }
+  incr swapped
+  utl::info FLW 973 "$name: $old to [[$inst getMaster] getName]"
+}
+
+# slew: the driver of a net over its limit takes its SLVT twin as well
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+foreach line [split $report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    set old [[$inst getMaster] getName]
+    set twin [regsub {_ASAP7_75t_[LR]$} $old _ASAP7_75t_SL]
+    if {$twin eq $old || [[ord::get_db] findMaster $twin] eq "NULL"} continue
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    incr swapped
+    utl::info FLW 973 "[$inst getName]: $old to $twin, for the slew at $pin_name"
+  }
+}
+utl::info FLW 970 "$swapped cells swapped to another threshold voltage"
+global_route -end_incremental
+
+extracted_timing 5_4_after_repair
+report_check_types -max_slew -max_capacitance -violators
+orfs_write_db $::env(RESULTS_DIR)/5_4_repair.odb
