@@ -2,7 +2,6 @@
   "top": "umq_slice",
   "files": [
     "rtl/umq_pkg.sv",
-    "rtl/umq_check_guard.sv",
     "rtl/umq_clock_gate.sv",
     "rtl/umq_slice.sv",
     "rtl/umq_slice_bitmap_arbiter.sv",

@@ -4,7 +4,6 @@
     "rtl/umq_pkg.sv",
     "rtl/umq_ahb_core.sv",
     "rtl/umq_ahb_slave.sv",
-    "rtl/umq_check_guard.sv",
     "rtl/umq_clock_gate.sv",
     "rtl/umq_context_table.sv",
     "rtl/umq_counter.sv",

@@ -100,12 +100,15 @@ module umq_slice_search_queue
   assign issue_source_row = hash6_source(head_entry.context_id, head_entry.source);
   assign issue_tag_row    = hash6_tag(head_entry.context_id, head_entry.tag);
 
-  // assertion guard (umq_check_guard), left out of synthesis
-  bit checks_on;
+  // gate-level runs start every flop at random, reset_n included, so the checks wait until
+  // reset_n has been low at two edges in a row, after which it follows the real reset
+  bit reset_low = 1'b0;
+  bit checks_on = 1'b0;
 
-`ifndef SYNTHESIS
-  umq_check_guard u_check_guard (.clk(clk), .reset_n(reset_n), .checks_on(checks_on));
-`endif
+  always @(posedge clk) begin
+    reset_low <= !reset_n;
+    if (!reset_n && reset_low) checks_on <= 1'b1;
+  end
 
   // checks
   always @(posedge clk) begin

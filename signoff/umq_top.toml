@@ -34,7 +34,6 @@ gds = "build/umq_slice/results/asap7/umq_slice/base/6_final.gds"
 lib = { slow = "build/umq_slice/results/asap7/umq_slice/base/umq_slice_slow.lib", typical = "build/umq_slice/results/asap7/umq_slice/base/umq_slice_typical.lib", fast = "build/umq_slice/results/asap7/umq_slice/base/umq_slice_fast.lib" }
 model = [
   "rtl/umq_pkg.sv",
-  "rtl/umq_check_guard.sv",
   "rtl/umq_clock_gate.sv",
   "rtl/umq_slice.sv",
   "rtl/umq_slice_bitmap_arbiter.sv",
