@@ -51,10 +51,14 @@ $(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb
 	$(SLICE_ORFS) do-5_1_grt
 
 slice-route: $(SLICE)/5_route.odb
-# routed setup is repaired on the extracted database, which then stands as the routed one
-$(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb flow/lib/route_repair.tcl
+# routed setup is repaired by threshold voltage swaps chosen on the extracted database and
+# made in the routed DEF, whose database then stands as the routed one
+ROUTE_REPAIR = flow/lib/route_repair.tcl flow/lib/route_swap.tcl flow/lib/route_swap_read.tcl
+$(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb $(ROUTE_REPAIR)
 	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_swap.tcl RUN_LOG_NAME_STEM=5_4_swap
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_swap_read.tcl RUN_LOG_NAME_STEM=5_4_swap_read
 	cp $(SLICE)/5_4_repair.odb $(SLICE)/5_route.odb
 
 slice-final: $(SLICE)/6_final.gds

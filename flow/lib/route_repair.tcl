@@ -1,7 +1,7 @@
 # setup repair on the routed database, from its extracted parasitics, by threshold voltage
 # swaps only: an SLVT cell has the footprint and pin shapes of its LVT twin, so every wire
-# stays in place. The resizer's own Vt-only sequence crashes here, so a cell that it sized
-# up takes the SLVT twin of its old size instead, and an added cell stops the stage.
+# can stay in place. The swaps are chosen here and made in the routed DEF by
+# route_swap.tcl; a cell that the resizer added or moved stops the stage.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -25,10 +25,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$master getName] [$master getWidth] [$master getHeight] {*}[$inst getLocation]]
 }
 
-# the resizer's swaps report each cell to the global router, which must be running
+# the resizer's swaps report each cell to the global router, which must be running, and
+# whose incremental route is never ended
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
 
 set swapped 0
 foreach inst [$block getInsts] {
@@ -73,8 +74,13 @@ foreach line [split $report "\n"] {
   }
 }
 utl::info FLW 970 "$swapped cells swapped to another threshold voltage"
-global_route -end_incremental
 
-extracted_timing 5_4_after_repair
-report_check_types -max_slew -max_capacitance -violators
-orfs_write_db $::env(RESULTS_DIR)/5_4_repair.odb
+# a master swap in the database takes the wires off the cell's nets, so the swaps are
+# written out here and made in the routed DEF by route_swap.tcl
+set stream [open $::env(RESULTS_DIR)/5_4_swaps.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set old [lindex [dict get $before $name] 0]
+  if {$old ne [[$inst getMaster] getName]} { puts $stream "$name $old [[$inst getMaster] getName]" }
+}
+close $stream
