@@ -16,22 +16,25 @@ ordering, `plan.rst` for the design, floorplan, budgets and the RTL freeze,
 `design_review.rst` for the review findings, `model.rst` for the Murphi models.
 Run records are in `runs/` (`runs/table.rst` lists them).
 
-**Not signed off.** `make signoff` from an empty build folder at commit
-a351850 (run c01) rebuilt both levels to GDS and gave `umq_slice` a SIGNOFF
-PASS and `umq_top` SIGNOFF OPEN: every check of the top passes but static IR
-drop, which stays open as a fault of the sign-off command's model of the
-slices (below and in `signoff/pending`), and the project's flat timing
-misses setup by 8.2 ps on input budget paths.
+**Not signed off.** The last run that finished the sign-off of both levels is
+c01, `make signoff` from an empty build folder at a351850: `umq_slice`
+SIGNOFF PASS and `umq_top` SIGNOFF OPEN (static drop, a fault of the sign-off
+command's model of the slices). Since then the slice RTL has changed (a second
+staged match is now tried, findings B-1 and B-2 of the Design review), and the
+flows chain the scan flops leaf by leaf, balance the top differently, give the
+top a denser M7 grid and repair the slice's routed setup by Vt swaps. Run c02
+rebuilt both levels stage by stage on that design (`runs/c02_closure.rst`);
+its top misses setup, slew and a port buffer in its own sign-off, and the
+project's flat timing misses. Nothing of c02 is signed off yet.
 
 ## Targets and results
 
 Each figure names its run (records in `runs/`) and the commit of the RTL and
 flow it was made from. Timing is setup at SS (0.63 V, 100 C) with 5% derates
 and 35 ps uncertainty, and hold at FF, from the `signoff` command unless the
-run says otherwise. The figures come from c01, `make signoff` from an empty
-build folder at commit a351850, whose sign-off timing, cell, area, drop and
-power figures equal those of the slice's run 10 (s12) and the top's run 13
-(t09).
+run says otherwise. The table below is from c01, `make signoff` from an empty
+build folder at commit a351850, the design before the second pending match
+and the flow changes of c02; the figures of c02 follow it.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
@@ -61,68 +64,84 @@ power figures equal those of the slice's run 10 (s12) and the top's run 13
 Figures that pass through an SRAM rest on the kit's typical-only SRAM views
 with a 10% derate, so they are estimates.
 
+### Run c02
+
+Figures of run c02 (`runs/c02_closure.rst`), RTL of 4c776a1 and flow of
+74764c9, from the `signoff` command unless a project script is named.
+
+| Figure | umq_slice | umq_top |
+|---|---|---|
+| Hold buffers at the clock tree stage | 2,002 (4,224 in c01) | 716 (2,637 in c01) |
+| Setup at SS, worst | +8.7 ps (hold +3.9 ps at FF), both modes at every corner (met) | -30.1 ps, `resp_ready` to `resp_header[48]_reg`, 42 endpoints (missed) |
+| Slew | met (electrical passes) | 322.1 ps at `place4100/Y` against 320 ps (missed) |
+| Port buffers | met | `scan_in[5]` meets its first scan flop with no buffer (missed) |
+| Sign-off verdict | every check run so far passes, among them slack, electrical, LVS, DRC, grid, ir, gatesim, bench and coverage; the run was still going when this was written (record) | fails slack, electrical and clocks (this table); ir, LVS, gatesim, bench, equivalence, mutants (survivors as in c01) and 14 more pass; the run was still going when this was written (record) |
+| Flat timing (`make flat-timing`) | | setup -22.3 ps at SS in func on `resp_ready` to `resp_header[48]_reg`, hold -6.4 ps at SS in func and -2.2 ps in shift on `scan_in[5]` (missed) |
+| Clock report (`make clock-levels`) | | worst offset 28.3 ps at SS and 39.4 ps at FF, limit 55.6 ps (met) |
+| Vt mix (`make vt-mix-slice`, `vt-mix-top`) | 6.7% SLVT | 10.7% SLVT |
+| Scan flush (`make scan-flush-slice`, `scan-flush-top`) | 4 chains, 0 errors | 7 chains, 0 errors |
+| Static drop at the top | | VDD 0.79%, VSS 1.25% against 2% (met) |
+| Floorplan checks, reset check | `make slice-check` clean, `make reset-check` no unknown sample | `make top-check-6_final` passes |
+
 ## Closed and open
 
 Closed:
-- Specification, review table (both reviews) and the Murphi models (`make
-  model`: four runs pass, and `make model-fault` shows two faults caught).
-- RTL of both levels at full size, frozen at commit e339291 (`doc/plan.rst`,
-  section RTL freeze, gives the outline of each level at the freeze). One
-  later change, the slice's assertion guard in 7b18fde, follows a gate
-  simulation failure.
-- The self-checking testbench (twelve runs in about 8 s, `make sim`) and a
-  slice bench of the slice's own ports (`tb/umq_slice_tb.sv`), which the
-  slice's sign-off runs as an extra bench. Function checks pass at both
-  levels in CI.
-- `umq_slice`: rebuilt on the frozen RTL and signed off, SIGNOFF PASS with
-  27 checks (`runs/s04_slice_rebuild.rst`), figures recorded in
-  `runs/signoff.csv`.
-- `umq_top`: rebuilt on the signed-off slice (`runs/t06_top_rebuild.rst`),
-  and its slew fixed in run 13 (`runs/t08_top_slew_ir.rst`). Its sign-off in
-  c01 passes 28 checks (lock is not applicable in a worktree without the
-  lock folder; `signoff lock` in the project's checkout passes), among them
-  slack in both modes at every corner, electrical (slew, capacitance),
-  clocks, crossings, structure, equivalence, LVS, DRC, macros, gate
-  simulation, bench, coverage, mutants, levels and power.
-- The project's own checks on both routed levels: four-state reset
-  simulation (`make reset-check`), scan flush through every chain of both
-  levels (`make scan-flush-slice`, `scan-flush-top`), Vt mix (`make
-  vt-mix-slice`, `vt-mix-top`), floorplan and placement checks (`make
-  slice-check`, `top-check-6_final`), the clock report across the levels
-  (`make clock-levels`) and the top's static drop with the slice current
-  spread over its pins (`make ir-top`) pass on c01, and flat timing (`make
-  flat-timing`) misses as listed below. Each check is seen to fail on a
-  broken copy (`make reset-check-fault`, `scan-flush-fault`, `vt-mix-fault`,
-  `slice-check-fault`, `levels-fault`, `ir-top-fault`).
+- Specification, review table (Design review rows DR, R, B and E) and the
+  Murphi models (`make model`: five runs pass, among them
+  `umq_pipeline_window3`, the window in which PM-1 was found, and `make
+  model-fault` shows two faults caught).
+- RTL of both levels at full size, frozen at commit e339291. Two later
+  changes: the slice's assertion guard in 7b18fde (a gate simulation
+  failure) and the second pending match in 4c776a1 (findings B-1 and B-2,
+  the slice bench cases `pending_pair` and `staged_latency`, which fail on
+  the frozen RTL). Both outlines are held at the figures of the freeze
+  (Design plan, section RTL freeze), which the locked limits now name.
+- The self-checking testbench (twelve runs, `make sim`) and a slice bench of
+  the slice's own ports (`tb/umq_slice_tb.sv`, with `pending_pair`,
+  `staged_latency` and `pm1`). CI runs lock, design, bench, mutants and
+  coverage at both levels.
+- The ECO revisions are specified (Interface document, section ECO
+  revisions), and `eco/eco_a.patch` and `eco/eco_b.patch` carry their RTL
+  and bench changes. `make eco-a`, `eco-b` and `eco-ab` apply them to copies
+  under `build/eco/`. On ECO A and A+B all twelve top runs pass and the slice
+  bench passes; ECO B alone passes the slice bench. ECO A's workload gives
+  4.00 cycles per insert and per match and 13 cycles of latency.
 
-Open (the two failing items, drop and flat timing, stand in
-`signoff/pending` with their figures):
-- Top static IR drop, a fault of the sign-off command (tool row): its
-  analysis gives 3.50% (VDD) and 3.85% (VSS) at u_slice1, against 2%,
-  because it joins each slice's whole 71.1 mA at one column of nodes at the
-  centre of the slice's M6 pins. The project's own solver on the same grid,
-  sources and power reproduces those figures with that joint, and gives
-  1.47% and 1.72% with each slice's current spread evenly over its pin
-  nodes (`make ir-top`, `runs/t08_top_slew_ir.rst`). The even spread is an
-  assumption, since the top sees no power map of the slice.
-- Flat timing of run 13 and of c01 misses setup by 8.2 ps (TNS -74.0 ps) at
-  SS in func, on the input budget paths from `srch_valid`. The flat session
-  counts port budgets from the mean clock arrival at the registers of both
-  levels, about 52 ps later than the top's own registers from which the
-  sign-off counts them (+15.6 ps there).
-- `make signoff` from an empty build folder (c01, `runs/c01_clean_signoff.rst`)
-  took 5 h 2 min to both verdicts on eight flow threads. Its own checks,
-  which the recipe runs one after another, were run side by side on the same
-  build by the same make targets instead, to fit the session.
-- The scan flush of the top's final netlist takes about 52 minutes, 51 of
-  them in Icarus (c01).
-- Two mutants of the top survive the bench in c01: a reset value bit of
-  `u_search_path.slice_context` (`rtl/umq_search_path.sv` line 92) and
-  `u_slice1.u_arbiter.clearing` stuck at 0 (`rtl/umq_slice_bitmap_arbiter.sv`
-  line 26); two control mutants survive in `fifo_source` of the update
-  engine and `lookup_enable` of the search path. They need better bench
-  cases.
-- The two ECO revisions are not built.
+Open:
+- Run c02's top misses its own sign-off (table above). The setup miss is on
+  the `resp_ready` fan-out after detailed routing, where global route read
+  +6.8 ps; the denser M7 grid leaves fewer M7 tracks to the spine. The
+  `scan_in[5]` input lost its buffer when the chains were stitched again
+  after the clock tree, and the hold repair no longer puts one there at the
+  top's 10 ps margin. Both need a new top run.
+- Flat timing misses (table above). Its input paths count their budget from
+  a slice register's late arrival and capture at a top register's early
+  arrival, and the two register trees share only the trunk, so the 5%
+  derates on the two trees act against each other. Balancing the top alone
+  moved the miss between setup and hold (`runs/c02_closure.rst`).
+- The top's static drop passes the sign-off in c02 with the denser M7 grid
+  (VDD 0.79%, VSS 1.25% against 2%), so the two `tool:` rows of c01 are
+  gone from `signoff/pending`. With each slice's own pin currents the
+  project's solver gave 2.10% and 2.06% on the c01 top, and 1.65% and 1.61%
+  with the c02 grid on the c01 top; `make ir-top` was not run on c02.
+- Mutants of the top that survived c01: three can't change anything at the
+  ports (a reset bit of `u_search_path.slice_context`, which is overwritten
+  before any search reads it; `lookup_enable` stuck at 1 for `slice_tag`;
+  `u_slice1.u_arbiter.clearing` stuck at 0 in the write-back grant, since no
+  write-back is requested during the clear), by reading and by a bench run
+  on a copy with all three; `fifo_source` of the update engine needs a second
+  wildcard removal pushed while the first still waits, which no bench case
+  reaches yet. The slice survivors of `any_pick` and `other_pick` were not
+  worked on.
+- The assertion guard of seven slice modules is not merged: the sign-off's
+  design check fails the `ifndef SYNTHESIS around one shared guard module.
+- The ECO scripts on the routed databases, the ECO sign-off configurations,
+  `make handoff`, the integration notes and release 1.0 are not built. An
+  insert burst to one slice under ECO A holds `srch_ready` low for 361 of 573
+  cycles (Design review, E-2).
+- `make signoff` now runs the slice's sign-off beside the top's flow and the
+  own checks beside the top's sign-off; it has not yet run from an empty
+  build folder.
 
 ## Tools
 
@@ -138,16 +157,18 @@ ir-top` installs them with pip where they are missing).
 | Command | What it does |
 |---|---|
 | `make sim` | builds the bench with Verilator and runs its twelve runs |
-| `make model` | runs the Murphi models (outside CI, about 10 minutes) |
+| `make model` | runs the five Murphi model runs (outside CI, about 11 minutes) |
 | `make reset-check` | four-state reset simulation in Icarus |
 | `make slice-place`, `make slice-final`, `make slice-views` | slice flow to placement, GDS, and the hardened views |
 | `make top-place`, `make top-final` | top flow to placement or GDS |
 | `make flat-timing`, `make clock-levels` | timing and clock arrival across both routed levels |
-| `make ir-top` | static drop at the top with each slice's current spread over its pins, after both sign-off runs |
-| `make ci` | the landing checks: lock, design, bench and mutants at both levels, the slice through global placement with its floorplan checks, and the early sign-off of both levels |
-| `make signoff` | rebuilds both levels to GDS and runs the full sign-off |
+| `make ir-top` | static drop at the top with each slice's current at each of its pin vias, from the slice's sign-off, after both sign-off runs |
+| `make ci` | the landing checks: lock, design, bench, mutants and coverage at both levels, the slice through global placement with its floorplan checks, and the early sign-off of both levels |
+| `make eco-a`, `eco-b`, `eco-ab`; `make eco-sim-a` and `eco-slice-sim-a` (likewise `b`, `ab`) | apply the ECO patches to copies under `build/eco/`, and run the top and slice benches on them |
+| `make signoff` | rebuilds both levels to GDS and runs the full sign-off and the own checks, independent parts side by side |
 
 The test command is `.ci/run`, which installs what it uses and runs `make ci`.
-Its three parts run side by side, and it took 12.2 minutes on a clean
-worktree of 34f5a02 (its content, with a sign-off run going beside it).
+Its three parts run side by side. It took 12.2 minutes on a clean worktree
+of 34f5a02, before coverage joined it; the slice's coverage check alone takes
+about 2 minutes, and CI with coverage has not been timed.
 Build output goes to `build/`, which may be a link to a cache folder.
