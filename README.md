@@ -100,6 +100,15 @@ Closed:
   the slice's own ports (`tb/umq_slice_tb.sv`, with `pending_pair`,
   `staged_latency` and `pm1`). CI runs lock, design, bench, mutants and
   coverage at both levels.
+- The project's own checks: four-state reset simulation (`make
+  reset-check`), scan flush through every chain (`make scan-flush-slice`,
+  `scan-flush-top`), Vt mix (`make vt-mix-slice`, `vt-mix-top`), floorplan
+  and placement checks (`make slice-check`, `top-check-6_final`), the clock
+  report across the levels (`make clock-levels`), flat timing (`make
+  flat-timing`) and the top's static drop with each slice's pin currents
+  (`make ir-top`). Each is seen to fail on a broken copy (`make
+  reset-check-fault`, `scan-flush-fault`, `vt-mix-fault`,
+  `slice-check-fault`, `levels-fault`, `ir-top-fault`).
 - The ECO revisions are specified (Interface document, section ECO
   revisions), and `eco/eco_a.patch` and `eco/eco_b.patch` carry their RTL
   and bench changes. `make eco-a`, `eco-b` and `eco-ab` apply them to copies
