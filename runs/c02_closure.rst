@@ -162,3 +162,18 @@ Run on the c02 databases before 74764c9 (same cells and nets in the slice):
    fast   shift      573.6        0.0       3.9        0.0    6694.0      30.5
 
 ``make ir-top`` was not run on c02.
+
+The slice's sign-off on the final database of 74764c9::
+
+   SIGNOFF FAIL umq_slice (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   FAIL  record       16 of 17 items passed
+           fail cell_area_um2: 4482.6, recorded as 4635.9 (within 92.7)
+
+Every other check passes: slack (+8.7 ps setup at SS, +3.9 ps hold at FF),
+electrical, clocks, LVS, DRC, grid, ir (0.414%), gatesim, bench, coverage
+(100% of lines and branches), mutants (25 of 30 and 19 of 20 in control by the
+slice's own bench; among the survivors ``same_slot[1]`` of the new candidate
+combine), equivalence and power (49.6 mW). The cell area fell 3.3% with the
+hold buffers that the restitch saved (31,903 placed cells against 34,539), and
+``runs/signoff.csv`` held c01's figures, so a run with ``--record``, which
+renews the file, was started on the same database.

@@ -72,10 +72,13 @@ Figures of run c02 (`runs/c02_closure.rst`), RTL of 4c776a1 and flow of
 | Figure | umq_slice | umq_top |
 |---|---|---|
 | Hold buffers at the clock tree stage | 2,002 (4,224 in c01) | 716 (2,637 in c01) |
+| Placed cells, cell area | 31,903, 4,482.6 um2 (34,539 and 4,635.9 in c01) | |
+| Power at the workload, static drop | 49.6 mW, 0.414% | |
+| Mutants (own bench) | 25 of 30 (83.3%) and 19 of 20 in control; survivors among them `any_pick` and `other_pick` of the insert queue's pool write, `fifo_tag` of an update engine, the search queue's `full`, and in control `same_slot[1]` of the candidate combine | |
 | Setup at SS, worst | +8.7 ps (hold +3.9 ps at FF), both modes at every corner (met) | -30.1 ps, `resp_ready` to `resp_header[48]_reg`, 42 endpoints (missed) |
 | Slew | met (electrical passes) | 322.1 ps at `place4100/Y` against 320 ps (missed) |
 | Port buffers | met | `scan_in[5]` meets its first scan flop with no buffer (missed) |
-| Sign-off verdict | every check run so far passes, among them slack, electrical, LVS, DRC, grid, ir, gatesim, bench and coverage; the run was still going when this was written (record) | fails slack, electrical and clocks (this table); ir, LVS, gatesim, bench, equivalence, mutants (survivors as in c01) and 14 more pass; the run was still going when this was written (record) |
+| Sign-off verdict | SIGNOFF FAIL: 27 checks pass and record fails (cell area 4,482.6 um2 against the 4,635.9 of `runs/signoff.csv`, moved by the restitch); a run with `--record`, which renews that file, was started (record) | fails slack, electrical and clocks (this table); ir, LVS, gatesim, bench, equivalence, mutants (survivors as in c01) and 14 more pass; the run was still going when this was written (record) |
 | Flat timing (`make flat-timing`) | | setup -22.3 ps at SS in func on `resp_ready` to `resp_header[48]_reg`, hold -6.4 ps at SS in func and -2.2 ps in shift on `scan_in[5]` (missed) |
 | Clock report (`make clock-levels`) | | worst offset 28.3 ps at SS and 39.4 ps at FF, limit 55.6 ps (met) |
 | Vt mix (`make vt-mix-slice`, `vt-mix-top`) | 6.7% SLVT | 10.7% SLVT |
@@ -140,8 +143,10 @@ Open:
   write-back is requested during the clear), by reading and by a bench run
   on a copy with all three; `fifo_source` of the update engine needs a second
   wildcard removal pushed while the first still waits, which no bench case
-  reaches yet. The slice survivors of `any_pick` and `other_pick` were not
-  worked on.
+  reaches yet. The slice survivors of c02 (table above) were not worked on;
+  `same_slot[1]` of the new candidate combine survives in control, so the
+  bench lacks a case where the bitmaps show one candidate in the odd half and
+  a different staged header is pending.
 - The assertion guard of seven slice modules is not merged: the sign-off's
   design check fails the `ifndef SYNTHESIS around one shared guard module.
 - The ECO scripts on the routed databases, the ECO sign-off configurations,
