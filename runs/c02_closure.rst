@@ -177,3 +177,18 @@ combine), equivalence and power (49.6 mW). The cell area fell 3.3% with the
 hold buffers that the restitch saved (31,903 placed cells against 34,539), and
 ``runs/signoff.csv`` held c01's figures, so a run with ``--record``, which
 renews the file, was started on the same database.
+
+The top's sign-off::
+
+   SIGNOFF FAIL umq_top (not signed off): 23 passed; failed: drc, slack, clocks, electrical, levels, record
+
+Besides the misses above, drc fails with 248 M2 and 1,655 M3 corner-to-corner
+spacing and 17,924 V1 enclosure errors, all near x = 320 to 341 um and
+y = 111 to 114 um, inside u_slice3's area; levels fails because no slice run
+judged the slice GDS that the top read; record fails on cell area (1,614.4
+against 1,753.4 um2), on setup and on power (17.4 mW, since without the
+slice's own run the slices count only by their views). The slice GDS that the
+top read is the one whose database lost the router's patches to the early
+extraction (mended in 74764c9, after which the slice's own DRC passes), so the
+top's drc, levels and record need the top's GDS merged again with the final
+slice and a new run; this record does not have it.
