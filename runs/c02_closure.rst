@@ -192,3 +192,8 @@ top read is the one whose database lost the router's patches to the early
 extraction (mended in 74764c9, after which the slice's own DRC passes), so the
 top's drc, levels and record need the top's GDS merged again with the final
 slice and a new run; this record does not have it.
+
+The run with ``--record`` on the same slice database renewed the slice's rows
+of ``runs/signoff.csv``::
+
+   SIGNOFF PASS umq_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record

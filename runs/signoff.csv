@@ -2,18 +2,18 @@ name,figure,value
 umq_slice,bench_match_latency_cycles,9
 umq_slice,bench_slice_insert_cycles,4
 umq_slice,bench_slice_match_cycles,4
-umq_slice,cell_area_um2,4635.89
+umq_slice,cell_area_um2,4482.64
 umq_slice,core_area_um2,17444.4
 umq_slice,die_area_um2,18027.8
 umq_slice,excepted_endpoints,0
 umq_slice,exceptions,2
-umq_slice,hold_slack_ns,0.001888
+umq_slice,hold_slack_ns,0.003862
 umq_slice,period_ns,1.111
-umq_slice,power_mw,49.7723
-umq_slice,setup_slack_ns,0.000688
-umq_slice,synth_cells,27795
+umq_slice,power_mw,49.6242
+umq_slice,setup_slack_ns,0.00866
+umq_slice,synth_cells,27391
 umq_slice,timed_endpoints,24740
-umq_slice,wire_length_um,254007
+umq_slice,wire_length_um,256950
 umq_top,bench_match_latency_cycles,9
 umq_top,bench_slice_insert_cycles,4
 umq_top,bench_slice_match_cycles,4

@@ -24,8 +24,8 @@ staged match is now tried, findings B-1 and B-2 of the Design review), and the
 flows chain the scan flops leaf by leaf, balance the top differently, give the
 top a denser M7 grid and repair the slice's routed setup by Vt swaps. Run c02
 rebuilt both levels stage by stage on that design (`runs/c02_closure.rst`);
-its top misses setup, slew and a port buffer in its own sign-off, and the
-project's flat timing misses. Nothing of c02 is signed off yet.
+its slice is signed off (SIGNOFF PASS), its top misses setup, slew and a port
+buffer in its own sign-off, and the project's flat timing misses.
 
 ## Targets and results
 
@@ -78,7 +78,7 @@ Figures of run c02 (`runs/c02_closure.rst`), RTL of 4c776a1 and flow of
 | Setup at SS, worst | +8.7 ps (hold +3.9 ps at FF), both modes at every corner (met) | -30.1 ps, `resp_ready` to `resp_header[48]_reg`, 42 endpoints (missed) |
 | Slew | met (electrical passes) | 322.1 ps at `place4100/Y` against 320 ps (missed) |
 | Port buffers | met | `scan_in[5]` meets its first scan flop with no buffer (missed) |
-| Sign-off verdict | SIGNOFF FAIL: 27 checks pass and record fails (cell area 4,482.6 um2 against the 4,635.9 of `runs/signoff.csv`, moved by the restitch); a run with `--record`, which renews that file, was started (record) | SIGNOFF FAIL: 23 pass (ir, LVS, gatesim, bench, coverage, equivalence, mutants with c01's two survivors, power and more); slack, electrical and clocks fail as in this table, and drc (M2 and M3 corner spacing, V1 enclosure inside the slice's area), levels and record fail because the top read the slice's GDS from before its last repair commit (record) |
+| Sign-off verdict | SIGNOFF PASS, 27 checks, in the run with `--record` that renewed the slice's rows of `runs/signoff.csv` (the run before it failed only record, the cell area having moved 3.3% with the restitch) | SIGNOFF FAIL: 23 pass (ir, LVS, gatesim, bench, coverage, equivalence, mutants with c01's two survivors, power and more); slack, electrical and clocks fail as in this table, and drc (M2 and M3 corner spacing, V1 enclosure inside the slice's area), levels and record fail because the top read the slice's GDS from before its last repair commit (record) |
 | Flat timing (`make flat-timing`) | | setup -22.3 ps at SS in func on `resp_ready` to `resp_header[48]_reg`, hold -6.4 ps at SS in func and -2.2 ps in shift on `scan_in[5]` (missed) |
 | Clock report (`make clock-levels`) | | worst offset 28.3 ps at SS and 39.4 ps at FF, limit 55.6 ps (met) |
 | Vt mix (`make vt-mix-slice`, `vt-mix-top`) | 6.7% SLVT | 10.7% SLVT |
