@@ -28,11 +28,9 @@ $(ECO_DIR)/$(1)/applied: $(wildcard rtl/*.sv tb/*.sv) $(ECO_PATCHES_$(1))
 	done
 	@touch $$@
 
-# same build options as mk/sim.mk
 $(ECO_DIR)/$(1)/sim/obj/Vumq_tb: $(ECO_DIR)/$(1)/applied $(SIM_MODELS)
 	@mkdir -p $(ECO_DIR)/$(1)/sim
-	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
-	  --x-initial unique --x-assign unique -O1 -j $(SIM_JOBS) --top-module umq_tb -I$(ECO_DIR)/$(1)/rtl \
+	$(SIM_VERILATOR) --top-module umq_tb -I$(ECO_DIR)/$(1)/rtl \
 	  -Mdir $(ECO_DIR)/$(1)/sim/obj $$(call eco_rtl,$(ECO_DIR)/$(1)) $(SIM_MODELS) \
 	  $(addprefix $(ECO_DIR)/$(1)/,$(SIM_BENCH)) > $(ECO_DIR)/$(1)/sim/build.log 2>&1 \
 	  || (tail -20 $(ECO_DIR)/$(1)/sim/build.log; exit 1)
@@ -47,8 +45,7 @@ eco-sim-$(1): $(ECO_DIR)/$(1)/sim/obj/Vumq_tb
 # slice bench on the patched slice, files as in designs/umq_slice.json
 $(ECO_DIR)/$(1)/slice_sim/obj/Vumq_slice_tb: $(ECO_DIR)/$(1)/applied $(SIM_MODELS) designs/umq_slice.json
 	@mkdir -p $(ECO_DIR)/$(1)/slice_sim
-	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
-	  --x-initial unique --x-assign unique -O1 -j $(SIM_JOBS) --top-module umq_slice_tb -I$(ECO_DIR)/$(1)/rtl \
+	$(SIM_VERILATOR) --top-module umq_slice_tb -I$(ECO_DIR)/$(1)/rtl \
 	  -Mdir $(ECO_DIR)/$(1)/slice_sim/obj $$(call eco_slice_files,$(ECO_DIR)/$(1)) $(SIM_MODELS) \
 	  $(ECO_DIR)/$(1)/tb/umq_model_pkg.sv $(ECO_DIR)/$(1)/tb/umq_slice_tb.sv > $(ECO_DIR)/$(1)/slice_sim/build.log 2>&1 \
 	  || (tail -20 $(ECO_DIR)/$(1)/slice_sim/build.log; exit 1)

@@ -82,7 +82,7 @@ signoff-top-only:
 	$(SIGNOFF_RUN) signoff/umq_top.toml --out $(SIGNOFF_OUT)/umq_top
 
 signoff-slice: slice-final
-	$(SIGNOFF_RUN) signoff/umq_slice.toml --out $(SIGNOFF_OUT)/umq_slice
+	$(MAKE) --no-print-directory signoff-slice-only
 
 signoff-top: slice-views top-final
-	$(SIGNOFF_RUN) signoff/umq_top.toml --out $(SIGNOFF_OUT)/umq_top
+	$(MAKE) --no-print-directory signoff-top-only

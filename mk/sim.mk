@@ -13,10 +13,12 @@ SIM_BENCH := tb/umq_model_pkg.sv tb/umq_tb.sv
 SIM_BIN := $(SIM_DIR)/obj/Vumq_tb
 
 # same build options as the sign-off bench check
+SIM_VERILATOR = verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -O1 -j $(SIM_JOBS)
+
 $(SIM_BIN): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 	@mkdir -p $(SIM_DIR)
-	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
-	  --x-initial unique --x-assign unique -O1 -j $(SIM_JOBS) --top-module umq_tb -Irtl -Mdir $(SIM_DIR)/obj \
+	$(SIM_VERILATOR) --top-module umq_tb -Irtl -Mdir $(SIM_DIR)/obj \
 	  $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 || (tail -20 $(SIM_DIR)/build.log; exit 1)
 
 sim-build: $(SIM_BIN)

@@ -1,7 +1,7 @@
 # setup repair on the routed database, from its extracted parasitics, by threshold voltage
 # swaps only: an SLVT cell has the footprint and pin shapes of its LVT twin, so every wire
 # can stay in place. The swaps are chosen here and made in the routed DEF by
-# route_swap.tcl; a cell that the resizer added or moved stops the stage.
+# route_swap.tcl; a cell that the resizer added, moved or resized stops the stage.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -44,14 +44,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 972 "$name moved"
   }
   if {$width != [$master getWidth] || $height != [$master getHeight]} {
-    # an SLVT cell that was sized up goes back to its old size
-    set twin [regsub {_ASAP7_75t_[LR]$} $old _ASAP7_75t_SL]
-    set twin_master [[ord::get_db] findMaster $twin]
-    if {$twin_master eq "NULL"} {
-      utl::error FLW 972 "$name changed its outline from $old to [$master getName], and has no SLVT twin"
-    }
-    $inst swapMaster $twin_master
-    if {$twin eq $old} continue
+    utl::error FLW 972 "$name changed its outline from $old to [$master getName]"
   }
   incr swapped
   utl::info FLW 973 "$name: $old to [[$inst getMaster] getName]"
