@@ -2,7 +2,7 @@
 TOP = $(call results,umq_top)
 EARLY_VIEWS = build/umq_top/slice_views
 
-.PHONY: top-synth top-slice-views top-floorplan top-gp top-place top-cts top-grt top-route top-final
+.PHONY: top-synth top-slice-views top-floorplan top-gp top-place top-cts top-grt top-route top-final top-views
 
 # every stage takes the routed slice's LEF and GDS, since the layout must be made with the
 # abstract that the slice is signed off with; stages ahead of the clock tree have an ideal
@@ -43,7 +43,7 @@ $(TOP)/3_place.odb: $(TOP)/3_3_place_gp.odb
 	$(TOP_ORFS_IDEAL) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 top-cts: $(TOP)/4_cts.odb
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/umq_top/clock.tcl flow/umq_top/post_cts.tcl flow/umq_top/clock_arrival.tcl flow/umq_top/chains.tcl flow/lib/clock.tcl flow/lib/stitch.tcl
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/umq_top/clock.tcl flow/umq_top/post_cts.tcl flow/umq_top/clock_arrival.tcl flow/umq_top/ports.tcl flow/umq_top/chains.tcl flow/lib/clock.tcl flow/lib/stitch.tcl
 	$(TOP_ORFS) do-cts
 
 top-grt: $(TOP)/5_1_grt.odb
@@ -57,6 +57,15 @@ $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
 top-final: $(TOP)/6_final.gds
 $(TOP)/6_final.gds: $(TOP)/5_route.odb
 	$(TOP_ORFS) do-finish do-gds
+
+# the top's own views for the integration, one session a corner as for the slice; the
+# typical corner takes the slice's typical view (TYPICAL_LIB_FILES in the top's config)
+TOP_VIEW_CORNERS = slow typical fast
+top-views: $(TOP)/umq_top.lef
+$(TOP)/umq_top.lef: $(TOP)/6_final.gds flow/lib/views.tcl constraints/umq_top.func.sdc
+	$(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl \
+	  CORNERS=$(corner) VIEW_CORNERS='$(TOP_VIEW_CORNERS)' RUN_LOG_NAME_STEM=views_$(corner) &&) true
+	@ls -l $(TOP)/umq_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP)/umq_top_$(corner).lib)
 
 # the floorplan of a stage against the plan, such as make top-check-2_floorplan
 top-check-%: $(TOP)/%.odb

@@ -54,3 +54,46 @@ proc balance_report {} {
   }
   return $shortfall
 }
+
+# a register that the tree builder clustered far from its leaf buffer gets a leaf buffer
+# of its own beside it, fed from that leaf buffer's input: the stage count stays the same,
+# and the long leaf wire (77 um to u_search_path.sent[1]_reg in run c02, 72.5 ps of clock
+# slew at TT against 60) goes away; distance is in um, from the driver's to the register's
+# origin
+proc split_far_registers {distance} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+  set limit [ord::microns_to_dbu $distance]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} continue
+    set driver [$output getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    set parent [[$driver findITerm A] getNet]
+    if {$parent eq "NULL"} continue
+    lassign [$driver getLocation] dx dy
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set cell [$inst getMaster]
+      if {![$cell isSequential] || [$cell isBlock]} continue
+      lassign [$inst getLocation] x y
+      if {abs($x - $dx) + abs($y - $dy) <= $limit} continue
+      set buffer [odb::dbInst_create $block $master [$driver getName]_far_[incr moved]]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set leaf [odb::dbNet_create $block clknet_[$buffer getName]]
+      $leaf setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $leaf
+      $iterm disconnect
+      $iterm connect $leaf
+      utl::info FLW 961 [format "%s moved from %s to a leaf buffer of its own, %.1f um away" \
+        [$inst getName] [$net getName] [ord::dbu_to_microns [expr {abs($x - $dx) + abs($y - $dy)}]]]
+    }
+  }
+  estimate_parasitics -placement
+  return $moved
+}

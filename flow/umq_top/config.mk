@@ -31,6 +31,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 SLICE_LIB_VIEWS ?= $(SLICE_VIEWS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_LIB_VIEWS)/umq_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_LIB_VIEWS)/umq_slice_fast.lib
+# read only where the top's own views are written (make top-views)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_LIB_VIEWS)/umq_slice_typical.lib
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/outline.tcl
@@ -40,11 +42,17 @@ export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 
 # placement
 # routed wires on the spine give up to 0.39 ns of slew where placement estimates read
-# 0.32 ns, so slew is repaired to 80% of the limit
-export SLEW_MARGIN = 20
+# 0.32 ns, so slew is repaired to 80% of the limit; in run c02 a BUFx2 on a slice's
+# search context bit still reached 322.1 ps after routing, so the repair aims at 70%
+export SLEW_MARGIN = 30
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
 export SCAN_CHAINS_TCL = $(BLOCK_DIR)/chains.tcl
+
+# timing repair: in run c02 the resp_ready fan-out (84 loads behind one buffer, and the
+# four slices) read +6.8 ps at global route and -33.8 ps after detailed routing in the
+# flow's own report, so the top repairs setup to 40 ps instead of the common 15
+export SETUP_SLACK_MARGIN = 40
 
 # clock tree
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl

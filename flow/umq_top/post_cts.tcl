@@ -34,6 +34,7 @@ estimate_parasitics -placement
 # a few registers hang on a net that also drives leaf buffers, and get a leaf buffer of
 # their own so that they can be padded alone
 split_branch_registers
+split_far_registers 30
 
 # leaf padding
 # leaves far from their branch of the register tree arrive up to 80 ps after the nearest
@@ -93,6 +94,8 @@ utl::info FLW 955 [format "%d delay stages ahead of %s, %.1f ps left at the slow
 source $::env(FLOW_LIB)/stitch.tcl
 source $::env(SCAN_CHAINS_TCL)
 restitch_by_leaf $chains
+source [file join [file dirname [info script]] ports.tcl]
+buffer_bare_scan_inputs $chains
 estimate_parasitics -placement
 
 repair_timing_helper
