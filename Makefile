@@ -13,3 +13,4 @@ include mk/levels.mk
 include mk/signoff.mk
 include mk/power.mk
 include mk/eco.mk
+include mk/handoff.mk

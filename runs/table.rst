@@ -36,3 +36,4 @@ the stage did not produce the figure.
    "c01", "both", "make signoff from an empty build folder, a351850: slice PASS, top OPEN (ir)", "34,539 and 13,756", "4,635.9 and 1,753.8", "+0.001 and +0.016", "0", "+0.002 and +0.007", "0", "0", ":doc:`c01_clean_signoff`"
    "c02", "umq_slice", "GDS and sign-off, routed repair by Vt swaps, 74764c9", "-", "-", "+0.009", "0", "+0.004", "0", "0", ":doc:`c02_closure`"
    "c02", "umq_top", "GDS and sign-off, ba5c1f4: setup, slew and a port buffer missed", "-", "-", "-0.030", "-0.755", "+0.002", "0", "-", ":doc:`c02_closure`"
+   "t10", "umq_top", "GDS, run 14 on c02's placement, ea39f88 (setup, slew, port buffer and clock slew met)", "18,526 with fill", "1,832.9", "+0.045", "0", "+0.004", "0", "0 (router)", ":doc:`t10_top_timing`"
