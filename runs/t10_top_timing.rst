@@ -87,8 +87,22 @@ slices' M6 pins, as in c01. The project's solver on the same top with each
 slice's current at its own pin vias gives VDD 1.66% and VSS 1.61%. The two
 ``tool:`` rows are back in ``signoff/pending`` with these figures.
 
+The project's flat timing (``make flat-timing``) on this top with the c02 slice
+passes, where c02 missed setup by 22.3 ps and hold by 6.4 ps at SS:
+
+::
+
+   corner mode   setup WNS  setup TNS  hold WNS   hold TNS   X setup    X hold unannotated  run s  result
+   slow   func         8.7        0.0      13.4        0.0      24.6      50.8           0    479  PASS
+   slow   shift      264.8        0.0      17.6        0.0    6513.5      50.8           0    466  PASS
+   fast   func       158.0        0.0       3.5        0.0     213.3      21.6           0    542  PASS
+   fast   shift      575.7        0.0       3.5        0.0    6650.0      21.6           0    495  PASS
+
+``make clock-levels`` passes at both corners: ``core_clk`` worst offset from the
+mean 33.5 ps at SS against 55.6 ps, insertion 445.5 ps, 8,150 registers.
+
 Not run on this database: the rest of the sign-off (drc, lvs, mutants and the
-others), the project's flat timing and clock report. The top's own views were
+others). The top's own views were
 written from it one corner a session (``make top-views``), and their
 clock-to-output of ``resp_valid`` differs by corner (749 ps slow, 565 ps
 typical, 461 ps fast at the smallest load).
