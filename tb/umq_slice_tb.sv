@@ -767,6 +767,71 @@ module umq_slice_tb;
       fail("case pending_pair: Y not matched exactly once");
   endtask
 
+  // a filler of context 3 off both rows of the given search key
+  function automatic logic [127:0] filler_off_rows(logic [15:0] context_id, logic [23:0] source, logic [31:0] tag);
+    logic [23:0] filler_source;
+    logic [31:0] filler_tag;
+
+    do begin
+      filler_source = 24'(random_word());
+      filler_tag = random_word();
+    end while (hash6_source(contexts[3], filler_source) == hash6_source(context_id, source) ||
+               hash6_tag(contexts[3], filler_tag) == hash6_tag(context_id, tag));
+    return make_header(contexts[3], filler_source, filler_tag);
+  endfunction
+
+  // p sits in an odd slot, in both rows of the search, and does not match it. q matches and is taken five
+  // edges before the search, behind a burst that keeps its bitmap update pending, so the walk meets p in the
+  // copies and q in the insert queue, and must go on to q after rejecting p.
+  task automatic odd_then_pending_phase();
+    logic [15:0] context_id;
+    logic [23:0] source;
+    logic [31:0] tag;
+    logic [127:0] p_header;
+    logic [127:0] q_header;
+    logic [15:0] search_id;
+    int q_edge;
+    int search_edge;
+
+    context_id = contexts[0];
+    source = sources[0][0];
+    tag = tags[0][0];
+
+    for (int lead = 5; lead <= 7; lead++) begin
+      flush_phase();
+      p_header = make_header(context_id, source, tags[0][1]);
+      q_header = make_header(context_id, source, tag);
+
+      // slot 0 a filler, slot 1 p
+      insert_one(filler_off_rows(context_id, source, tag));
+      insert_one(p_header);
+      idle(16);
+
+      // fillers at the link rate, q, then the search five edges after q
+      for (int step = 0; step <= lead + VISIBLE_AFTER; step++) begin
+        ins_valid = 1'b0;
+        srch_valid = 1'b0;
+        if (step < lead) offer_insert(filler_off_rows(context_id, source, tag));
+        else if (step == lead) offer_insert(q_header);
+        if (step == lead + VISIBLE_AFTER) begin
+          search_id = next_id;
+          offer_search(context_id, source, tag, 0, 0);
+        end
+        edges(1);
+        if (step == lead) q_edge = cycle;
+        if (step == lead + VISIBLE_AFTER) search_edge = cycle;
+      end
+      idle(0);
+      drain();
+
+      $display("case odd_then_pending: %0d fillers, Q taken at %0d, search %s", lead, q_edge, answer_text(search_id));
+      if (search_edge - q_edge != VISIBLE_AFTER)
+        fail($sformatf("case odd_then_pending: search taken %0d edges after Q", search_edge - q_edge));
+      if (!answered_with(search_id, q_header))
+        fail($sformatf("case odd_then_pending: search %s, expected a match on Q %h", answer_text(search_id), q_header));
+    end
+  endtask
+
   // searches with both wildcards whose only candidates are headers of another context, the youngest staged
   // one edge before and still waiting for its bitmap update. Whether that one counts is free.
   task automatic staged_latency_phase();
@@ -896,6 +961,8 @@ module umq_slice_tb;
     // directed cases, each from an empty ring
     flush_phase();
     pending_pair_phase();
+    check_rest();
+    odd_then_pending_phase();
     check_rest();
     flush_phase();
     staged_latency_phase();
