@@ -1466,6 +1466,82 @@ module umq_tb;
     kept_tag_rows = '0;
   endtask
 
+  localparam int REMOVAL_LEADS = 6;
+
+  // ANY_SOURCE matches in the even half, each followed by an exact search and met by a burst that
+  // keeps the half's update engine busy, so the source-row clear of the match waits in the engine
+  // while the exact search takes over. A bit that the clear missed shows once its slot holds a
+  // header again, as a candidate ahead of a fresh header on the same source row.
+  task automatic removal_wait(int s);
+    logic [15:0] context_id;
+    logic [127:0] targets [REMOVAL_LEADS];
+    logic [127:0] absent;
+    logic [127:0] twin;
+    logic [127:0] fillers [$];
+    longint base;
+
+    bench_case = "removal_wait";
+    context_id = hashed_context(s, 8);
+    flush_slice(s);
+    wait_quiet();
+    kept_source_rows = '0;
+    kept_tag_rows = '0;
+
+    // targets in the even slots from 0
+    absent = keyed_header(context_id);
+    @(negedge core_clk);
+    for (int i = 0; i < REMOVAL_LEADS; i++) begin
+      targets[i] = keyed_header(context_id);
+      push_insert(targets[i], 0);
+      fillers.push_back(filler_header(context_id));
+      push_insert(fillers[$], 0);
+    end
+    wait_inserts_sent();
+    wait_quiet();
+
+    // one match per target, its burst starting one cycle later each time
+    for (int lead = 0; lead < REMOVAL_LEADS; lead++) begin
+      @(negedge core_clk);
+      base = cycle;
+      push_search(search_of(targets[lead], 1, 0), base + 2);
+      push_search(search_of(absent, 0, 0), base + 3);
+      for (int k = 0; k < 6; k++) begin
+        fillers.push_back(filler_header(context_id));
+        push_insert(fillers[$], 0, VISIBLE_AFTER, base + 2 + longint'(lead + k));
+      end
+      wait_quiet();
+    end
+
+    // exact searches only from here, so no wildcard clear touches the target rows
+    @(negedge core_clk);
+    foreach (fillers[i])
+      push_search(search_of(fillers[i], 0, 0));
+    wait_quiet();
+
+    // second lap over the target slots, fillers on other rows in them
+    @(negedge core_clk);
+    while (model.allocated[s] + longint'(insert_queue.size()) < SLOTS + 2 * REMOVAL_LEADS)
+      push_insert(filler_header(context_id), 0);
+    wait_inserts_sent();
+    wait_quiet();
+
+    for (int i = 0; i < REMOVAL_LEADS; i++) begin
+      twin = row_twin(targets[i], '0);
+      @(negedge core_clk);
+      push_insert(twin, 0);
+      wait_inserts_sent();
+      core_cycles(8);
+      expect_search(search_of(twin, 0, 1), STATUS_MATCH, 0);
+    end
+    $display("removal_wait in slice %0d: %0d ANY_SOURCE matches behind inserts, %0d failures so far", s,
+             REMOVAL_LEADS, failures);
+    bench_case = "";
+    flush_slice(s);
+    wait_quiet();
+    kept_source_rows = '0;
+    kept_tag_rows = '0;
+  endtask
+
   // two staged inserts with equal fields and the staging head at entry 4 or 6, first with the
   // older at each queue position and the newer right behind it, then with three fillers
   // between them and the probe at several offsets
@@ -1821,6 +1897,8 @@ module umq_tb;
     staged_pair(0);
     staged_both(0);
     ring_walk(2);
+    for (int s = 0; s < SLICES; s++)
+      removal_wait(s);
     model.timing_checks = 0;
 
     // random traffic over colliding pools
