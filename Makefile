@@ -13,4 +13,5 @@ include mk/levels.mk
 include mk/signoff.mk
 include mk/power.mk
 include mk/eco.mk
+include mk/eco_flow.mk
 include mk/handoff.mk

@@ -1,0 +1,510 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_base.odb 6_0_base.sdc
+set_thread_count $::env(NUM_CORES)
+set_propagated_clock [all_clocks]
+source $::env(ECO_EDITS)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set stem $::env(ECO_NAME)
+
+set before {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+source $::env(PLATFORM_DIR)/fastroute.tcl
+global_route -start_incremental
+
+set ::touched {}
+proc touch {net} {
+  if {$net ne "NULL"} { dict set ::touched [$net getName] 1 }
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc drivers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend found $iterm }
+  }
+  return $found
+}
+
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend found $iterm }
+  }
+  return $found
+}
+
+# a port's net inside the port buffer, where the netlist's name stands for the port
+proc port_side_net {bterm} {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set inner [loads $net]
+    if {[llength $inner] == 1 && [is_buffer [[lindex $inner 0] getInst]]} {
+      return [[[lindex $inner 0] getInst] findITerm Y]
+    }
+    return $net
+  }
+  foreach driver [drivers $net] {
+    if {[is_buffer [$driver getInst]]} { return [[$driver getInst] findITerm A] }
+  }
+  return $net
+}
+
+# the database escapes the brackets of names that are not bus bits
+proc escaped {name} {
+  return [list $name [string map {[ \\[ ] \\]} $name]]
+}
+
+proc find_inst {name} {
+  foreach variant [escaped $name] {
+    set inst [[ord::get_db_block] findInst $variant]
+    if {$inst ne "NULL"} { return $inst }
+  }
+  return NULL
+}
+
+proc existing_net {names} {
+  set block [ord::get_db_block]
+  foreach name [concat {*}[lmap name $names { escaped $name }]] {
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL"} {
+      set side [port_side_net $bterm]
+      if {[string match *dbITerm* $side]} { return [$side getNet] }
+      return $side
+    }
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { return $net }
+  }
+  utl::error FLW 981 "no net of [lindex $names 0] in the routed database"
+}
+
+set ::ties 0
+set ::redriven {}
+proc eco_net {ref} {
+  set block [ord::get_db_block]
+  set kind [lindex $ref 0]
+  set names [lrange $ref 1 end]
+  if {$kind eq "base"} {
+    return [existing_net $names]
+  }
+  if {$kind eq "redrive"} {
+    set net [existing_net $names]
+    foreach driver [drivers $net] {
+      dict set ::redriven [[$driver getInst] getName] [$driver getInst]
+      $driver disconnect
+    }
+    touch $net
+    return $net
+  }
+  if {$kind eq "const"} {
+    set side [expr {$names ? "TIEHIx1_ASAP7_75t_L H" : "TIELOx1_ASAP7_75t_L L"}]
+    set name ${::stem}_tie_[incr ::ties]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $side 0]] $name]
+    set net [odb::dbNet_create $block $name]
+    [$tie findITerm [lindex $side 1]] connect $net
+    return $net
+  }
+  set net [$block findNet [lindex $names 0]]
+  if {$net eq "NULL"} { set net [odb::dbNet_create $block [lindex $names 0]] }
+  return $net
+}
+
+proc attach {iterm ref} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend ::emptied [$old getName]
+    touch $old
+    $iterm disconnect
+  }
+  set net [eco_net $ref]
+  $iterm connect $net
+  touch $net
+}
+
+# new cells and flops
+set created {}
+set ::emptied {}
+foreach cell $::eco_cells {
+  lassign $cell name master pins
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  foreach {pin ref} $pins { attach [$inst findITerm $pin] $ref }
+  lappend created $inst
+}
+
+set new_flops {}
+foreach flop $::eco_flops {
+  lassign $flop name master pins clock
+  regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt
+  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_L] $name]
+  foreach {pin ref} $pins { attach [$inst findITerm $pin] $ref }
+  lappend created $inst
+  lappend new_flops [list $inst $clock]
+}
+
+foreach tie [$block getInsts] {
+  if {[string match ${stem}_tie_* [$tie getName]]} { lappend created $tie }
+}
+
+# endpoints
+foreach edit $::eco_reconnect {
+  lassign $edit kind target pin ref
+  if {$kind eq "cell"} {
+    set inst [find_inst $target]
+    if {$inst eq "NULL"} { utl::error FLW 982 "no instance $target in the routed database" }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { utl::error FLW 982 "no pin $pin on $target" }
+    attach $iterm $ref
+  } else {
+    set bterm [$block findBTerm $pin]
+    set side [port_side_net $bterm]
+    if {[string match *dbITerm* $side]} {
+      attach $side $ref
+    } else {
+      set net [eco_net $ref]
+      touch [$bterm getNet]
+      $bterm disconnect
+      $bterm connect $net
+      touch $net
+    }
+  }
+}
+
+# loads moved to a net of the same function
+foreach edit $::eco_rewire {
+  lassign $edit old_names ref
+  set old [existing_net $old_names]
+  set net [eco_net $ref]
+  foreach iterm [loads $old] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend ::emptied [$old getName]
+  touch $net
+}
+
+# old logic without loads
+set removed 0
+# by name, since a net may already be gone when it comes up again
+proc sweep {nets} {
+  set block [ord::get_db_block]
+  set count 0
+  while {[llength $nets]} {
+    set net [$block findNet [lindex $nets end]]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL"} continue
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[llength [loads $net]] || [llength [$net getBTerms]]} continue
+    foreach driver [drivers $net] {
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master getType] ne "CORE"} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }
+      }
+      odb::dbInst_destroy $inst
+      incr count
+    }
+    if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+  }
+  return $count
+}
+
+foreach name $::eco_removed_flops {
+  set inst [find_inst $name]
+  if {$inst eq "NULL"} continue
+  set qn [[$inst findITerm QN] getNet]
+  set si [[$inst findITerm SI] getNet]
+  foreach iterm [loads $qn] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      $iterm disconnect
+      $iterm connect $si
+      touch $si
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend ::emptied [[$iterm getNet] getName] }
+  }
+  odb::dbInst_destroy $inst
+  incr removed
+}
+dict for {name inst} $::redriven {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend ::emptied [[$iterm getNet] getName] }
+  }
+  odb::dbInst_destroy $inst
+  incr removed
+}
+incr removed [sweep $::emptied]
+utl::info FLW 983 "[llength $created] cells added, $removed removed by the change"
+
+# placement: each new cell at the mean of its placed neighbours, over a few rounds so that
+# cells fed only by new cells follow them
+proc neighbours {inst} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[llength [$net getITerms]] > 24} continue
+    if {[[$iterm getMTerm] getName] in {SI SE CLK}} continue
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer eq $inst || ![$peer isPlaced]} continue
+      lassign [$peer getLocation] px py
+      incr x $px
+      incr y $py
+      incr count
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  if {!$count} { return {} }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+set core [$block getCoreArea]
+for {set round 0} {$round < 8} {incr round} {
+  set waiting 0
+  foreach inst $created {
+    if {[$inst isPlaced]} continue
+    set spot [neighbours $inst]
+    if {$spot eq {}} {
+      incr waiting
+      continue
+    }
+    lassign $spot x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  if {!$waiting} break
+}
+foreach inst $created {
+  if {![$inst isPlaced]} {
+    $inst setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# clock leaves below a root net, through buffers and inverters but not through clock gates
+proc clock_leaves {root} {
+  set leaves {}
+  set nets [list $root]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] || [string match DFF* $master]} {
+        dict set leaves [$net getName] $net
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+        }
+      }
+    }
+  }
+  return [dict values $leaves]
+}
+
+proc sink_centre {net} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [loads $net] {
+    lassign [[$iterm getInst] getLocation] px py
+    incr x $px
+    incr y $py
+    incr count
+  }
+  return [list [expr {$x / max($count, 1)}] [expr {$y / max($count, 1)}]]
+}
+
+# new flops: nearest clock leaf of their clock, and a link of the nearest scan chain
+foreach entry $new_flops {
+  lassign $entry flop clock
+  lassign [$flop getLocation] fx fy
+  set best ""
+  set distance 0
+  foreach leaf [clock_leaves [eco_net $clock]] {
+    lassign [sink_centre $leaf] lx ly
+    set d [expr {abs($lx - $fx) + abs($ly - $fy)}]
+    if {$best eq "" || $d < $distance} {
+      set best $leaf
+      set distance $d
+    }
+  }
+  if {$best eq ""} { utl::error FLW 984 "no clock leaf for [$flop getName]" }
+  [$flop findITerm CLK] connect $best
+  touch $best
+
+  set neighbour ""
+  foreach inst [$block getInsts] {
+    if {$inst eq $flop || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[lsearch -exact $created $inst] >= 0} continue
+    set si [$inst findITerm SI]
+    if {[$si getNet] eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    set d [expr {abs($x - $fx) + abs($y - $fy)}]
+    if {$neighbour eq "" || $d < $distance} {
+      set neighbour $inst
+      set distance $d
+    }
+  }
+  set link [[$neighbour findITerm SI] getNet]
+  [$flop findITerm SI] connect $link
+  [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
+  [$neighbour findITerm SI] disconnect
+  [$neighbour findITerm SI] connect [[$flop findITerm QN] getNet]
+  foreach net [list $link [[$flop findITerm SE] getNet] [[$flop findITerm QN] getNet]] { touch $net }
+  utl::info FLW 985 "[$flop getName]: clock leaf [$best getName], scan ahead of [$neighbour getName]"
+}
+
+# legalise the new cells only
+proc hold_still {block free} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $free [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  return $held
+}
+proc release {held} {
+  foreach inst $held { $inst setPlacementStatus PLACED }
+}
+
+set free {}
+foreach inst $created { dict set free [$inst getName] 1 }
+set held [hold_still $block $free]
+detailed_placement
+release $held
+foreach inst $created {
+  foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+}
+
+# timing repair, before routing so that its cells route with the change
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -setup_margin 0 -max_passes 20 -skip_gate_cloning -skip_pin_swap -max_buffer_percent 0.1
+repair_timing -hold -hold_margin 0 -max_buffer_percent 0.1
+
+set added 0
+set moved 0
+set resized 0
+set present {}
+set free {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set present $name 1
+  if {![dict exists $before $name]} {
+    incr added
+    dict set free $name 1
+    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+    continue
+  }
+  lassign [dict get $before $name] master x y
+  set changed 0
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+    dict set free $name 1
+    set changed 1
+  }
+  if {[list $x $y] ne [$inst getLocation]} {
+    incr moved
+    set changed 1
+  }
+  if {$changed} {
+    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+  }
+}
+set gone 0
+dict for {name entry} $before {
+  if {![dict exists $present $name]} { incr gone }
+}
+set total [expr {$added + $moved + $resized + $gone}]
+utl::info FLW 986 "eco $stem: $added cells added, $moved moved, $resized resized, $gone removed ($total against a budget of $::env(ECO_BUDGET))"
+
+# routing of the touched nets only
+set held [hold_still $block $free]
+detailed_placement
+release $held
+set rerouted 0
+dict for {name flag} $::touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr rerouted
+}
+utl::info FLW 987 "$rerouted nets to route again"
+global_route -end_incremental
+
+proc route {} {
+  set arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+    -droute_end_iter 64 -verbose 1]
+  if {[info exists ::env(OR_SEED)]} { lappend arguments -or_seed $::env(OR_SEED) }
+  detailed_route {*}$arguments
+}
+
+# an untouched net whose pins lost access stops the router with DRT-1231; its wires go too
+if {[catch route message]} {
+  utl::warn FLW 988 "detailed routing stopped: $message"
+  set retry 0
+  foreach line [split $message "\n"] {
+    if {[regexp {net (\S+)} $line -> name] && [set net [$block findNet $name]] ne "NULL"} {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      incr retry
+    }
+  }
+  utl::info FLW 989 "$retry more nets to route"
+  route
+}
+
+set violations 0
+if {[file exists $::env(REPORTS_DIR)/eco_route_drc.rpt]} {
+  set stream [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+  set violations [regexp -all {violation type} [read $stream]]
+  close $stream
+}
+utl::info FLW 990 "eco $stem: $violations routing violations"
+
+filler_placement $::env(FILL_CELLS)
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+# written before the extraction, which re-encodes the wires and drops the router's patches
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v
+write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/6_final_logic.v
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(RESULTS_DIR)/6_final.spef
+utl::info FLW 991 "eco $stem: setup [format %.1f [sta::worst_slack_cmd max]] ps, hold [format %.1f [sta::worst_slack_cmd min]] ps"
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators

@@ -1,0 +1,60 @@
+ECO_THREADS ?= 4
+
+# eco_orfs(level, revision): the flow of a level on the patched copy of a revision
+eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(ECO_DIR)/$(2)/$(1) FLOW_VARIANT=eco \
+  NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' SLICE_VIEW_SOURCE=final
+eco_results = $(ECO_DIR)/$(2)/$(1)/results/asap7/$(1)/eco
+
+eco_sources_umq_slice = $(sort $(filter-out %/umq_top%.sv,$(wildcard $(CURDIR)/$(ECO_DIR)/$(1)/rtl/*.sv)))
+eco_sources_umq_top = $(sort $(wildcard $(CURDIR)/$(ECO_DIR)/$(1)/rtl/*.sv))
+eco_synth_files_umq_top = flow/umq_top/synth.tcl
+
+# eco_synthesis(level, revision)
+define eco_synthesis
+$(call eco_results,$(1),$(2))/1_2_yosys.v: $(ECO_DIR)/$(2)/applied flow/$(1)/config.mk $(SYNTH_FILES) $(eco_synth_files_$(1))
+	$(call eco_orfs,$(1),$(2)) VERILOG_FILES='$$(call eco_sources_$(1),$(2))' do-yosys
+endef
+
+$(foreach revision,a b ab,$(eval $(call eco_synthesis,umq_slice,$(revision))))
+$(eval $(call eco_synthesis,umq_top,b))
+
+# eco_diff(level, revision, base netlist, routed base netlist)
+eco_libs_umq_slice =
+eco_libs_umq_top = $(CURDIR)/$(SLICE)/umq_slice_slow.lib
+
+define eco_diff
+$(ECO_DIR)/$(2)/$(1)/edits.tcl: $(3) $(4) $(call eco_results,$(1),$(2))/1_2_yosys.v scripts/eco_diff.py
+	python3 scripts/eco_diff.py --base $(3) --patched $(call eco_results,$(1),$(2))/1_2_yosys.v --routed $(4) \
+	  --liberty $$$$($(call eco_orfs,$(1),$(2)) print-LIB_FILES | sed -n 's/^LIB_FILES: //p') $(eco_libs_$(1)) \
+	  --prefix eco_$(2) --edits $$@.part --names $(ECO_DIR)/$(2)/$(1)/names.json | tee $(ECO_DIR)/$(2)/$(1)/diff.log
+	mv $$@.part $$@
+endef
+
+$(eval $(call eco_diff,umq_slice,a,$(SLICE)/1_2_yosys.v,$(SLICE)/6_final.v))
+$(eval $(call eco_diff,umq_slice,b,$(SLICE)/1_2_yosys.v,$(SLICE)/6_final.v))
+$(eval $(call eco_diff,umq_slice,ab,$(ECO_DIR)/a/umq_slice/names.json,$(call eco_results,umq_slice,a)/6_final.v))
+$(eval $(call eco_diff,umq_top,b,$(TOP)/1_2_yosys.v,$(TOP)/6_final.v))
+
+# eco_apply(level, revision, routed base database, budget)
+ECO_APPLY = flow/lib/eco_apply.tcl
+
+define eco_apply
+$(call eco_results,$(1),$(2))/6_final.odb: $(3) $(ECO_DIR)/$(2)/$(1)/edits.tcl $(ECO_APPLY)
+	cp $(3) $(call eco_results,$(1),$(2))/6_0_base.odb
+	cp $(basename $(3)).sdc $(call eco_results,$(1),$(2))/6_0_base.sdc
+	$(call eco_orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/$(ECO_APPLY) RUN_LOG_NAME_STEM=6_eco \
+	  ECO_EDITS=$(CURDIR)/$(ECO_DIR)/$(2)/$(1)/edits.tcl ECO_NAME=eco_$(2) ECO_BUDGET=$(4)
+	@grep -E 'FLW-09(8[36]|9[01])' $(ECO_DIR)/$(2)/$(1)/logs/asap7/$(1)/eco/6_eco.log
+endef
+
+$(eval $(call eco_apply,umq_slice,a,$(SLICE)/6_final.odb,300))
+$(eval $(call eco_apply,umq_slice,b,$(SLICE)/6_final.odb,300))
+$(eval $(call eco_apply,umq_slice,ab,$(call eco_results,umq_slice,a)/6_final.odb,300))
+$(eval $(call eco_apply,umq_top,b,$(TOP)/6_final.odb,100))
+
+.PHONY: eco-slice-a eco-slice-b eco-slice-ab eco-top-b
+eco-slice-a: $(call eco_results,umq_slice,a)/6_final.odb
+eco-slice-b: $(call eco_results,umq_slice,b)/6_final.odb
+eco-slice-ab: $(call eco_results,umq_slice,ab)/6_final.odb
+eco-top-b: $(call eco_results,umq_top,b)/6_final.odb
