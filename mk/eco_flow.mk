@@ -40,11 +40,12 @@ $(eval $(call eco_diff,umq_top,b,$(TOP)/1_2_yosys.v,$(TOP)/6_final.v))
 ECO_APPLY = flow/lib/eco_apply.tcl
 
 define eco_apply
-$(call eco_results,$(1),$(2))/6_final.odb: $(3) $(ECO_DIR)/$(2)/$(1)/edits.tcl $(ECO_APPLY)
+$(call eco_results,$(1),$(2))/6_final.odb: $(3) $(ECO_DIR)/$(2)/$(1)/edits.tcl $(ECO_APPLY) scripts/spef_without.py
 	cp $(3) $(call eco_results,$(1),$(2))/6_0_base.odb
 	cp $(basename $(3)).sdc $(call eco_results,$(1),$(2))/6_0_base.sdc
 	$(call eco_orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/$(ECO_APPLY) RUN_LOG_NAME_STEM=6_eco \
-	  ECO_EDITS=$(CURDIR)/$(ECO_DIR)/$(2)/$(1)/edits.tcl ECO_NAME=eco_$(2) ECO_BUDGET=$(4)
+	  ECO_EDITS=$(CURDIR)/$(ECO_DIR)/$(2)/$(1)/edits.tcl ECO_NAME=eco_$(2) ECO_BUDGET=$(4) \
+	  ECO_BASE_SPEF=$(CURDIR)/$(basename $(3)).spef ECO_SCRIPTS=$(CURDIR)/scripts
 	@grep -E 'FLW-09(8[36]|9[01])' $(ECO_DIR)/$(2)/$(1)/logs/asap7/$(1)/eco/6_eco.log
 endef
 
@@ -58,3 +59,25 @@ eco-slice-a: $(call eco_results,umq_slice,a)/6_final.odb
 eco-slice-b: $(call eco_results,umq_slice,b)/6_final.odb
 eco-slice-ab: $(call eco_results,umq_slice,ab)/6_final.odb
 eco-top-b: $(call eco_results,umq_top,b)/6_final.odb
+
+# the ECO netlist against the patched synthesis, and the routed base against it as the
+# fault case, which must fail
+# eco_check(level, revision, name, routed base netlist)
+define eco_check
+eco-check-$(3): $(call eco_results,$(1),$(2))/6_final.odb
+	python3 scripts/eco_equiv.py --gold $(call eco_results,$(1),$(2))/1_2_yosys.v \
+	  --gate $(call eco_results,$(1),$(2))/6_final_logic.v --log $(ECO_DIR)/$(2)/$(1)/equiv.log \
+	  --liberty $$$$($(call eco_orfs,$(1),$(2)) print-LIB_FILES | sed -n 's/^LIB_FILES: //p') $(eco_libs_$(1))
+	@if python3 scripts/eco_equiv.py --gold $(call eco_results,$(1),$(2))/1_2_yosys.v \
+	  --gate $(4) --log $(ECO_DIR)/$(2)/$(1)/equiv_fault.log \
+	  --liberty $$$$($(call eco_orfs,$(1),$(2)) print-LIB_FILES | sed -n 's/^LIB_FILES: //p') $(eco_libs_$(1)); then \
+	  echo "eco-check-$(3): the unchanged netlist passed as well"; exit 1; \
+	else echo "eco-check-$(3): the unchanged netlist fails, as it should"; fi
+endef
+
+$(eval $(call eco_check,umq_slice,a,slice-a,$(SLICE)/6_final.v))
+$(eval $(call eco_check,umq_slice,b,slice-b,$(SLICE)/6_final.v))
+$(eval $(call eco_check,umq_slice,ab,slice-ab,$(call eco_results,umq_slice,a)/6_final.v))
+$(eval $(call eco_check,umq_top,b,top-b,$(TOP)/6_final.v))
+
+.PHONY: eco-check-slice-a eco-check-slice-b eco-check-slice-ab eco-check-top-b

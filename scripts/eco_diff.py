@@ -66,6 +66,7 @@ class Netlist:
         self.functions = functions
         self.signatures = {}
         self.override = {}
+        self.instances = {}
         tops = [name for name, module in data['modules'].items()
                 if module.get('attributes', {}).get('top') and 'cells' in module]
         if not tops:
@@ -378,6 +379,61 @@ class Matcher:
                 or self.base.signature(old_bit) == self.patched.signature(bit))
 
 
+# registers whose names moved, as the bits of a packed array do when a field is added, are
+# matched by the function of their inputs and their clock
+def align(base, patched):
+    def state(netlist, name):
+        cell = netlist.cells[name]
+        return (function(cell['type']),) + tuple(
+            netlist.hash(bit) if pin == 'CLK' else netlist.signature(bit) for pin, bit in netlist.inputs(name))
+
+    def flops(netlist):
+        return [name for name, cell in netlist.cells.items() if cell['type'].startswith('DFF')]
+
+    moved = 0
+    for _ in range(4):
+        for netlist in (base, patched):
+            netlist.hashes = {}
+            netlist.signatures = {}
+        base_by_key = {key: name for name, key in base.keys.items()}
+        settled = set()
+        open_patched = []
+        for name in flops(patched):
+            old = base_by_key.get(patched.keys[name])
+            if old is not None and state(patched, name) == state(base, old):
+                settled.add(old)
+            else:
+                open_patched.append(name)
+        index = collections.defaultdict(list)
+        for name in flops(base):
+            if name not in settled:
+                index[state(base, name)].append(name)
+        taken = set(settled)
+        changes = 0
+        proposals = {}
+        for name in open_patched:
+            found = [old for old in index.get(state(patched, name), []) if old not in taken]
+            if len(found) == 1:
+                proposals[name] = base.keys[found[0]]
+                taken.add(found[0])
+        for name in open_patched:
+            key = proposals.get(name)
+            if key is None:
+                key = patched.keys[name]
+                if key in base_by_key and base_by_key[key] in taken:
+                    key = 'new:' + name
+            if key != patched.keys[name]:
+                patched.keys[name] = key
+                changes += 1
+        moved += changes
+        if not changes:
+            break
+    for netlist in (base, patched):
+        netlist.hashes = {}
+        netlist.signatures = {}
+    return moved
+
+
 def find_endpoints(base, patched, base_cells, match):
     endpoints = []
     for name, cell in patched.cells.items():
@@ -639,12 +695,13 @@ def main():
     functions = read_functions(args.liberty)
     base = Netlist(read_netlist(args.base, args.liberty), functions)
     patched = Netlist(read_netlist(args.patched, args.liberty), functions)
+    moved = align(base, patched)
     base_cells = {key: name for name, key in base.keys.items()}
     match = Matcher(base, patched, read_routed(args.routed))
 
     endpoints = find_endpoints(base, patched, base_cells, match)
     print(f'eco_diff: {len(patched.cells)} cells patched against {len(base.cells)} in the base, '
-          f'{len(endpoints)} endpoint pins differ')
+          f'{moved} registers matched under another name, {len(endpoints)} endpoint pins differ')
     substitutions = rectify(base, patched, endpoints, match)
     for old, new in substitutions:
         if not isinstance(new, tuple):
@@ -758,7 +815,9 @@ def main():
         pins = []
         for pin, ref in sorted(inputs.items()):
             pins += [pin, ref]
-        new_flops.append([name, cell['type'], pins + outputs, clock])
+        instance = name if name not in base.cells else f'{args.prefix}_{name}'
+        patched.instances[name] = instance
+        new_flops.append([instance, cell['type'], pins + outputs, clock])
 
     # loads in the base after the edit, and the cells that end without any
     loads = collections.Counter()
@@ -859,7 +918,7 @@ def rename(patched, base, match, base_cells, new_nets, new_cells):
         copy = dict(cell)
         copy['connections'] = {pin: [remap(b) for b in bits] for pin, bits in cell['connections'].items()}
         if patched.boundary(cell):
-            cells[base_cells.get(patched.keys[name], name)] = copy
+            cells[base_cells.get(patched.keys[name], patched.instances.get(name, name))] = copy
             continue
         output = [cell['connections'][p][0] for p in cell['connections']
                   if cell['port_directions'].get(p) == 'output'][0]

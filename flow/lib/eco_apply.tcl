@@ -401,8 +401,15 @@ foreach inst $created {
   foreach iterm [$inst getITerms] { touch [$iterm getNet] }
 }
 
-# timing repair, before routing so that its cells route with the change
+# timing repair before routing, so that its cells route with the change: the nets that the
+# change leaves alone keep the base's extracted parasitics, the others take the estimate
 estimate_parasitics -placement
+set names [open $::env(RESULTS_DIR)/6_eco_touched.txt w]
+foreach name [dict keys $::touched] { puts $names $name }
+close $names
+puts [exec python3 $::env(ECO_SCRIPTS)/spef_without.py $::env(ECO_BASE_SPEF) \
+  $::env(RESULTS_DIR)/6_eco_touched.txt $::env(RESULTS_DIR)/6_eco_kept.spef]
+read_spef $::env(RESULTS_DIR)/6_eco_kept.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set_dont_use $::env(DONT_USE_CELLS)
@@ -505,6 +512,6 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_final.spef
 read_spef $::env(RESULTS_DIR)/6_final.spef
-utl::info FLW 991 "eco $stem: setup [format %.1f [sta::worst_slack_cmd max]] ps, hold [format %.1f [sta::worst_slack_cmd min]] ps"
+utl::info FLW 991 "eco $stem: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators
