@@ -99,6 +99,7 @@ proc eco_net {ref} {
     set net [existing_net $names]
     foreach driver [drivers $net] {
       dict set ::redriven [[$driver getInst] getName] [$driver getInst]
+      set ::old_driver [[$driver getInst] getMaster]
       $driver disconnect
     }
     touch $net
@@ -132,10 +133,28 @@ proc attach {iterm ref} {
 # new cells and flops
 set created {}
 set ::emptied {}
+# a base net that takes new logic keeps its loads, so its new driver gets the drive of the old
+proc drive_like {inst old} {
+  if {![regexp {^(.*?)x(\d+)} [$old getName] -> old_function old_drive]} return
+  regexp {^(.*?)x(\d+)} [[$inst getMaster] getName] -> function drive
+  foreach size [lsort -integer -decreasing {1 2 3 4 5 6 8 11 12 13 16}] {
+    if {$size > $old_drive || $size <= $drive} continue
+    foreach suffix {"" f} {
+      set master [[ord::get_db] findMaster ${function}x${size}${suffix}_ASAP7_75t_L]
+      if {$master ne "NULL"} {
+        $inst swapMaster $master
+        return
+      }
+    }
+  }
+}
+
 foreach cell $::eco_cells {
   lassign $cell name master pins
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set ::old_driver NULL
   foreach {pin ref} $pins { attach [$inst findITerm $pin] $ref }
+  if {$::old_driver ne "NULL"} { drive_like $inst $::old_driver }
   lappend created $inst
 }
 
@@ -207,7 +226,10 @@ proc sweep {nets} {
       set master [$inst getMaster]
       if {[$master isSequential] || [$master getType] ne "CORE"} continue
       foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [[$iterm getNet] getName]
+          touch [$iterm getNet]
+        }
       }
       odb::dbInst_destroy $inst
       incr count
@@ -230,14 +252,20 @@ foreach name $::eco_removed_flops {
     }
   }
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend ::emptied [[$iterm getNet] getName] }
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend ::emptied [[$iterm getNet] getName]
+      touch [$iterm getNet]
+    }
   }
   odb::dbInst_destroy $inst
   incr removed
 }
 dict for {name inst} $::redriven {
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend ::emptied [[$iterm getNet] getName] }
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend ::emptied [[$iterm getNet] getName]
+      touch [$iterm getNet]
+    }
   }
   odb::dbInst_destroy $inst
   incr removed
@@ -367,6 +395,36 @@ foreach entry $new_flops {
       set distance $d
     }
   }
+  # the data input joins the branch that feeds the nearest flop from the same net, behind the
+  # hold buffers that the base put there
+  set data [$flop findITerm D]
+  set branch ""
+  set nets [list [$data getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      if {$inst eq $flop} continue
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "D" && [[$inst getMaster] isSequential]} {
+        lassign [$inst getLocation] x y
+        set d [expr {abs($x - $fx) + abs($y - $fy)}]
+        if {$branch eq "" || $d < $nearest} {
+          set branch $net
+          set nearest $d
+        }
+      }
+    }
+  }
+  if {$branch ne "" && $branch ne [$data getNet]} {
+    touch [$data getNet]
+    $data disconnect
+    $data connect $branch
+    touch $branch
+  }
+
   set link [[$neighbour findITerm SI] getNet]
   [$flop findITerm SI] connect $link
   [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
@@ -412,9 +470,14 @@ puts [exec python3 $::env(ECO_SCRIPTS)/spef_without.py $::env(ECO_BASE_SPEF) \
 read_spef $::env(RESULTS_DIR)/6_eco_kept.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
+
+# the worst path only, within the budget
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin 0 -max_passes 20 -skip_gate_cloning -skip_pin_swap -max_buffer_percent 0.1
-repair_timing -hold -hold_margin 0 -max_buffer_percent 0.1
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 200 -skip_gate_cloning -skip_pin_swap \
+  -skip_last_gasp -max_buffer_percent 0.2
+repair_timing -hold -hold_margin 0 -max_buffer_percent 0.2
 
 set added 0
 set moved 0
