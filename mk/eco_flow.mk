@@ -47,6 +47,9 @@ $(call eco_results,$(1),$(2))/6_final.odb: $(3) $(ECO_DIR)/$(2)/$(1)/edits.tcl $
 	  ECO_EDITS=$(CURDIR)/$(ECO_DIR)/$(2)/$(1)/edits.tcl ECO_NAME=eco_$(2) ECO_BUDGET=$(4) \
 	  ECO_BASE_SPEF=$(CURDIR)/$(basename $(3)).spef ECO_SCRIPTS=$(CURDIR)/scripts
 	@grep -E 'FLW-09(8[36]|9[01])' $(ECO_DIR)/$(2)/$(1)/logs/asap7/$(1)/eco/6_eco.log
+
+$(call eco_results,$(1),$(2))/6_final.gds: $(call eco_results,$(1),$(2))/6_final.odb
+	$(call eco_orfs,$(1),$(2)) do-gds
 endef
 
 $(eval $(call eco_apply,umq_slice,a,$(SLICE)/6_final.odb,300))
@@ -55,10 +58,10 @@ $(eval $(call eco_apply,umq_slice,ab,$(call eco_results,umq_slice,a)/6_final.odb
 $(eval $(call eco_apply,umq_top,b,$(TOP)/6_final.odb,100))
 
 .PHONY: eco-slice-a eco-slice-b eco-slice-ab eco-top-b
-eco-slice-a: $(call eco_results,umq_slice,a)/6_final.odb
-eco-slice-b: $(call eco_results,umq_slice,b)/6_final.odb
-eco-slice-ab: $(call eco_results,umq_slice,ab)/6_final.odb
-eco-top-b: $(call eco_results,umq_top,b)/6_final.odb
+eco-slice-a: $(call eco_results,umq_slice,a)/6_final.gds
+eco-slice-b: $(call eco_results,umq_slice,b)/6_final.gds
+eco-slice-ab: $(call eco_results,umq_slice,ab)/6_final.gds
+eco-top-b: $(call eco_results,umq_top,b)/6_final.gds
 
 # the ECO netlist against the patched synthesis, and the routed base against it as the
 # fault case, which must fail
@@ -68,7 +71,7 @@ eco-check-$(3): $(call eco_results,$(1),$(2))/6_final.odb
 	python3 scripts/eco_equiv.py --gold $(call eco_results,$(1),$(2))/1_2_yosys.v \
 	  --gate $(call eco_results,$(1),$(2))/6_final_logic.v --log $(ECO_DIR)/$(2)/$(1)/equiv.log \
 	  --liberty $$$$($(call eco_orfs,$(1),$(2)) print-LIB_FILES | sed -n 's/^LIB_FILES: //p') $(eco_libs_$(1))
-	@if python3 scripts/eco_equiv.py --gold $(call eco_results,$(1),$(2))/1_2_yosys.v \
+	@if python3 scripts/eco_equiv.py --common --gold $(call eco_results,$(1),$(2))/1_2_yosys.v \
 	  --gate $(4) --log $(ECO_DIR)/$(2)/$(1)/equiv_fault.log \
 	  --liberty $$$$($(call eco_orfs,$(1),$(2)) print-LIB_FILES | sed -n 's/^LIB_FILES: //p') $(eco_libs_$(1)); then \
 	  echo "eco-check-$(3): the unchanged netlist passed as well"; exit 1; \

@@ -491,7 +491,7 @@ def rectify(base, patched, endpoints, match):
         for position, (pin, bit) in enumerate(inputs):
             others = inputs[:position] + inputs[position + 1:]
             if SYMMETRIC.match(kind):
-                key = (kind, '*', tuple(sorted(b for _, b in others if True)))
+                key = (kind, '*', tuple(sorted(b for _, b in others)))
             else:
                 key = (kind, pin, tuple(others))
             index[key].append((base.output(name), bit))

@@ -142,11 +142,15 @@ def main():
         with open(args.log, 'w') as stream:
             stream.write(result.stdout + result.stderr)
     if result.returncode:
-        print(f'eco_equiv: FAIL, the next-state functions differ, see {args.log}')
-        differing = [line.strip() for line in result.stdout.splitlines()
-                     if re.match(r'\s*\\?(gold|gate)_', line)]
-        for line in differing[:12]:
-            print(f'  {line}')
+        values = {}
+        for line in result.stdout.splitlines():
+            found = re.match(r'\s*\\(gold|gate)_(\S+)\s+\S+\s+\S+\s+(\S+)\s*$', line)
+            if found:
+                values.setdefault(found.group(2), {})[found.group(1)] = found.group(3)
+        differing = sorted(label for label, pair in values.items() if len(set(pair.values())) > 1)
+        print(f'eco_equiv: FAIL, {len(differing)} functions differ in a counterexample, see {args.log}')
+        for label in differing[:12]:
+            print(f'  {label}')
         sys.exit(1)
     print(f'eco_equiv: PASS, {len(gold_out)} next-state, macro and output functions equal '
           f'with {" and ".join(args.hold)} held at 0')

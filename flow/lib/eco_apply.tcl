@@ -459,8 +459,8 @@ foreach inst $created {
   foreach iterm [$inst getITerms] { touch [$iterm getNet] }
 }
 
-# timing repair before routing, so that its cells route with the change: the nets that the
-# change leaves alone keep the base's extracted parasitics, the others take the estimate
+# timing before routing: the nets that the change leaves alone keep the base's extracted
+# parasitics, the others take the estimate
 estimate_parasitics -placement
 set names [open $::env(RESULTS_DIR)/6_eco_touched.txt w]
 foreach name [dict keys $::touched] { puts $names $name }
@@ -473,10 +473,19 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -fields {slew cap fanout} -digits 1
 
-# the worst path only, within the budget
+# new logic in its SLVT twins
+foreach inst $created {
+  set master [$inst getMaster]
+  if {[$master isSequential]} continue
+  set twin [$db findMaster [regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_SL]]
+  if {$twin ne "NULL" && $twin ne $master} { $inst swapMaster $twin }
+}
+report_worst_slack -max -digits 1
+
+# hold repair on estimates alone: the resizer stops with EST-0104 on parasitics read from a
+# SPEF, and setup repair over estimates chases misses that the routed base does not have
+estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 200 -skip_gate_cloning -skip_pin_swap \
-  -skip_last_gasp -max_buffer_percent 0.2
 repair_timing -hold -hold_margin 0 -max_buffer_percent 0.2
 
 set added 0
