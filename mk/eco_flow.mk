@@ -19,13 +19,14 @@ endef
 $(foreach revision,a b ab,$(eval $(call eco_synthesis,umq_slice,$(revision))))
 $(eval $(call eco_synthesis,umq_top,b))
 
-# eco_diff(level, revision, base netlist, routed base netlist)
 eco_libs_umq_slice =
 eco_libs_umq_top = $(CURDIR)/$(SLICE)/umq_slice_slow.lib
 
+# eco_diff(level, revision, base netlist, routed base netlist, names of the base netlist's nets)
 define eco_diff
-$(ECO_DIR)/$(2)/$(1)/edits.tcl: $(3) $(4) $(call eco_results,$(1),$(2))/1_2_yosys.v scripts/eco_diff.py
+$(ECO_DIR)/$(2)/$(1)/edits.tcl: $(3) $(4) $(5) $(call eco_results,$(1),$(2))/1_2_yosys.v scripts/eco_diff.py
 	python3 scripts/eco_diff.py --base $(3) --patched $(call eco_results,$(1),$(2))/1_2_yosys.v --routed $(4) \
+	  $(if $(5),--base-names $(5)) \
 	  --liberty $$$$($(call eco_orfs,$(1),$(2)) print-LIB_FILES | sed -n 's/^LIB_FILES: //p') $(eco_libs_$(1)) \
 	  --prefix eco_$(2) --edits $$@.part --names $(ECO_DIR)/$(2)/$(1)/names.json | tee $(ECO_DIR)/$(2)/$(1)/diff.log
 	mv $$@.part $$@
@@ -33,7 +34,8 @@ endef
 
 $(eval $(call eco_diff,umq_slice,a,$(SLICE)/1_2_yosys.v,$(SLICE)/6_final.v))
 $(eval $(call eco_diff,umq_slice,b,$(SLICE)/1_2_yosys.v,$(SLICE)/6_final.v))
-$(eval $(call eco_diff,umq_slice,ab,$(ECO_DIR)/a/umq_slice/names.json,$(call eco_results,umq_slice,a)/6_final.v))
+# B after A: A's patched netlist, under the names that A's database gives it
+$(eval $(call eco_diff,umq_slice,ab,$(call eco_results,umq_slice,a)/1_2_yosys.v,$(call eco_results,umq_slice,a)/6_final.v,$(ECO_DIR)/a/umq_slice/names.json))
 $(eval $(call eco_diff,umq_top,b,$(TOP)/1_2_yosys.v,$(TOP)/6_final.v))
 
 # eco_apply(level, revision, routed base database, budget)

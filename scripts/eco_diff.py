@@ -67,6 +67,8 @@ class Netlist:
         self.signatures = {}
         self.override = {}
         self.instances = {}
+        self.db_nets = None
+        self.db_cells = {}
         tops = [name for name, module in data['modules'].items()
                 if module.get('attributes', {}).get('top') and 'cells' in module]
         if not tops:
@@ -74,7 +76,9 @@ class Netlist:
         self.top = tops[0]
         module = data['modules'][self.top]
         self.module = module
-        self.cells = module['cells']
+        # fillers, taps and decaps drive nothing
+        self.cells = {name: cell for name, cell in module['cells'].items()
+                      if any(cell.get('port_directions', {}).get(pin) == 'output' for pin in cell['connections'])}
         self.ports = module['ports']
 
         self.names = collections.defaultdict(list)
@@ -348,8 +352,21 @@ class Matcher:
         self.routed = routed
         self.refresh()
 
+    def db_names(self, bit):
+        found = []
+        for _, label in self.base.names.get(bit, []):
+            name = self.base.db_nets.get(label, label) if self.base.db_nets is not None else label
+            if name in self.routed and name not in found:
+                found.append(name)
+            if self.base.db_nets is not None and label in self.base.db_nets:
+                break
+        return found
+
+    def db_name(self, bit):
+        return self.db_names(bit)[0]
+
     def present(self, bit):
-        return any(label in self.routed for _, label in self.base.names.get(bit, []))
+        return bool(self.db_names(bit))
 
     # base nets by hash and by simulated function, driver side first: buffers share their
     # input's hash; a constant signature matches nothing but a tie
@@ -383,12 +400,11 @@ class Matcher:
 # matched by the function of their inputs and their clock
 def align(base, patched):
     def state(netlist, name):
-        cell = netlist.cells[name]
-        return (function(cell['type']),) + tuple(
-            netlist.hash(bit) if pin == 'CLK' else netlist.signature(bit) for pin, bit in netlist.inputs(name))
+        return tuple(netlist.hash(bit) if pin == 'CLK' else netlist.signature(bit)
+                     for pin, bit in netlist.inputs(name) if pin in ('D', 'CLK'))
 
     def flops(netlist):
-        return [name for name, cell in netlist.cells.items() if cell['type'].startswith('DFF')]
+        return [name for name, cell in netlist.cells.items() if re.match(r'DFF|SDF', cell['type'])]
 
     moved = 0
     for _ in range(4):
@@ -442,7 +458,7 @@ def find_endpoints(base, patched, base_cells, match):
         key = patched.keys[name]
         old = base.cells.get(base_cells[key]) if key in base_cells else None
         for pin, bits in cell['connections'].items():
-            if cell['port_directions'].get(pin) == 'output':
+            if cell['port_directions'].get(pin) == 'output' or (old is not None and pin == 'CLK'):
                 continue
             for index, bit in enumerate(bits):
                 old_bit = None
@@ -689,12 +705,17 @@ def main():
     parser.add_argument('--prefix', required=True)
     parser.add_argument('--edits', required=True)
     parser.add_argument('--names', required=True)
+    parser.add_argument('--base-names')
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
 
     functions = read_functions(args.liberty)
     base = Netlist(read_netlist(args.base, args.liberty), functions)
     patched = Netlist(read_netlist(args.patched, args.liberty), functions)
+    if args.base_names:
+        with open(args.base_names) as stream:
+            names = json.load(stream)
+        base.db_nets, base.db_cells = names['nets'], names['cells']
     moved = align(base, patched)
     base_cells = {key: name for name, key in base.keys.items()}
     match = Matcher(base, patched, read_routed(args.routed))
@@ -725,7 +746,7 @@ def main():
     redriven = {}
 
     def base_ref(bit):
-        return ['base'] + [label for _, label in base.names[bit] if label in match.routed]
+        return ['base'] + match.db_names(bit)
 
     def net_name(bit):
         label = patched.label(bit)
@@ -798,7 +819,7 @@ def main():
         if is_new:
             new_boundary.setdefault(name, {})[label] = ref
         else:
-            reconnect.append([kind, target, label, ref])
+            reconnect.append([kind, base.db_cells.get(target, target) if kind == 'cell' else target, label, ref])
             dropped.append(old_bit)
 
     for name, inputs in new_boundary.items():
@@ -815,7 +836,8 @@ def main():
         pins = []
         for pin, ref in sorted(inputs.items()):
             pins += [pin, ref]
-        instance = name if name not in base.cells else f'{args.prefix}_{name}'
+        taken = name in base.cells or name in base.db_cells.values()
+        instance = f'{args.prefix}_{name}' if taken else name
         patched.instances[name] = instance
         new_flops.append([instance, cell['type'], pins + outputs, clock])
 
@@ -832,7 +854,7 @@ def main():
         if ref[0] == 'base':
             used.add(ref[1])
     for bit in base.driver:
-        if base.label(bit) in used:
+        if match.present(bit) and match.db_name(bit) in used:
             loads[bit] += 1
     for bit in dropped:
         if loads[bit] <= 0 and base.logic(bit) is not None:
@@ -860,7 +882,7 @@ def main():
             loads[bit] -= 1
             if loads[bit] <= 0 and base.logic(bit) is not None:
                 queue.append(base.logic(bit))
-    removed_flops = [name for name in removed if base.boundary(base.cells[name])]
+    removed_flops = [base.db_cells.get(name, name) for name in removed if base.boundary(base.cells[name])]
     removed_logic = [name for name in removed if not base.boundary(base.cells[name])]
 
     with open(args.edits, 'w') as stream:
@@ -871,10 +893,8 @@ def main():
         stream.write(f'set ::eco_removed_flops {tcl_list(removed_flops)}\n')
         stream.write(f'set ::eco_removed_logic {tcl_list(removed_logic)}\n')
 
-    # the patched netlist under the names that the edited database gives it, the base of a later change
-    renamed = {'modules': {patched.top: rename(patched, base, match, base_cells, new_nets, new_cells)}}
     with open(args.names, 'w') as stream:
-        json.dump(renamed, stream)
+        json.dump(rename(patched, match, base_cells, new_nets, base), stream)
 
     changed = sorted({e[2] for e in endpoints if not e[6]})
     print(f'eco_diff: {len(changed)} changed endpoints, {len(new_flops)} new flops, '
@@ -891,54 +911,21 @@ def buffered(netlist, driver):
     return driver[0] == 'cell' and netlist.is_buffer(netlist.cells[driver[1]])
 
 
-def rename(patched, base, match, base_cells, new_nets, new_cells):
-    names = {}
-    canonical = {}
-    for bit, driver in sorted(patched.driver.items(), key=lambda item: buffered(patched, item[1])):
+# database names of the patched netlist's nets and registers, for a later change on top
+def rename(patched, match, base_cells, new_nets, base):
+    nets = {}
+    for bit in patched.driver:
         found = match(bit)
         if found is not None:
-            names[bit] = base.label(found)
+            nets[patched.label(bit)] = match.db_name(found)
         elif patched.hash(bit) in new_nets:
-            names[bit] = new_nets[patched.hash(bit)]
-        else:
-            names[bit] = 'hash:' + patched.hash(bit)
-        canonical.setdefault(names[bit], bit)
-
-    def remap(bit):
-        if isinstance(bit, int) and bit in names:
-            return canonical[names[bit]]
-        return bit
-
-    netnames = {}
-    for name, bit in canonical.items():
-        if not name.startswith('hash:'):
-            netnames[name] = {'bits': [bit], 'hide_name': 0}
+            nets[patched.label(bit)] = new_nets[patched.hash(bit)]
     cells = {}
     for name, cell in patched.cells.items():
-        copy = dict(cell)
-        copy['connections'] = {pin: [remap(b) for b in bits] for pin, bits in cell['connections'].items()}
         if patched.boundary(cell):
-            cells[base_cells.get(patched.keys[name], patched.instances.get(name, name))] = copy
-            continue
-        output = [cell['connections'][p][0] for p in cell['connections']
-                  if cell['port_directions'].get(p) == 'output'][0]
-        if patched.is_buffer(cell) or canonical[names[output]] != output:
-            continue
-        value = patched.hash(output)
-        found = match(output)
-        created = [key[1] for key in new_cells if key[0] == value]
-        if created:
-            cells[created[0]] = copy
-        elif found is not None and base.driver[found][0] == 'cell':
-            cells[base.driver[found][1]] = copy
-        else:
-            cells[name] = copy
-    ports = {}
-    for name, port in patched.ports.items():
-        ports[name] = dict(port)
-        if port['direction'] != 'input':
-            ports[name]['bits'] = [remap(b) for b in port['bits']]
-    return {'attributes': {'top': 1}, 'ports': ports, 'cells': cells, 'netnames': netnames}
+            old = base_cells.get(patched.keys[name])
+            cells[name] = base.db_cells.get(old, old) if old else patched.instances.get(name, name)
+    return {'nets': nets, 'cells': cells}
 
 
 if __name__ == '__main__':
