@@ -1,4 +1,6 @@
 ECO_THREADS ?= 4
+# each pass of the router over a routed block takes about as long as its first route did
+ECO_ROUTE_ITERATIONS ?= 3
 
 # eco_orfs(level, revision): the flow of a level on the patched copy of a revision
 eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -47,7 +49,7 @@ $(call eco_results,$(1),$(2))/6_final.odb: $(3) $(ECO_DIR)/$(2)/$(1)/edits.tcl $
 	cp $(basename $(3)).sdc $(call eco_results,$(1),$(2))/6_0_base.sdc
 	$(call eco_orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/$(ECO_APPLY) RUN_LOG_NAME_STEM=6_eco \
 	  ECO_EDITS=$(CURDIR)/$(ECO_DIR)/$(2)/$(1)/edits.tcl ECO_NAME=eco_$(2) ECO_BUDGET=$(4) \
-	  ECO_BASE_SPEF=$(CURDIR)/$(basename $(3)).spef ECO_SCRIPTS=$(CURDIR)/scripts
+	  ECO_BASE_SPEF=$(CURDIR)/$(basename $(3)).spef ECO_SCRIPTS=$(CURDIR)/scripts ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 	@grep -E 'FLW-09(8[36]|9[01])' $(ECO_DIR)/$(2)/$(1)/logs/asap7/$(1)/eco/6_eco.log
 
 $(call eco_results,$(1),$(2))/6_final.gds: $(call eco_results,$(1),$(2))/6_final.odb

@@ -539,9 +539,12 @@ dict for {name flag} $::touched {
 utl::info FLW 987 "$rerouted nets to route again"
 global_route -end_incremental
 
+# the netlist is final here, and its proof need not wait for the router
+write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/6_final_logic.v
+
 proc route {} {
   set arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-    -droute_end_iter 64 -verbose 1]
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
   if {[info exists ::env(OR_SEED)]} { lappend arguments -or_seed $::env(OR_SEED) }
   detailed_route {*}$arguments
 }
@@ -577,7 +580,6 @@ global_connect
 write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(RESULTS_DIR)/6_final.v
-write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/6_final_logic.v
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
 
 define_process_corner -ext_model_index 0 X
