@@ -73,10 +73,11 @@ eco-top-b: $(call eco_results,umq_top,b)/6_final.gds
 define eco_check
 eco-check-$(3): $(call eco_results,$(1),$(2))/6_final.odb
 	python3 scripts/eco_equiv.py --gold $(call eco_results,$(1),$(2))/1_2_yosys.v \
-	  --gate $(call eco_results,$(1),$(2))/6_final_logic.v --log $(ECO_DIR)/$(2)/$(1)/equiv.log \
+	  --gate $(call eco_results,$(1),$(2))/6_final_logic.v --names $(ECO_DIR)/$(2)/$(1)/names.json \
+	  --log $(ECO_DIR)/$(2)/$(1)/equiv.log \
 	  --liberty $$$$($(call eco_orfs,$(1),$(2)) print-LIB_FILES | sed -n 's/^LIB_FILES: //p') $(eco_libs_$(1))
 	@if python3 scripts/eco_equiv.py --common --gold $(call eco_results,$(1),$(2))/1_2_yosys.v \
-	  --gate $(4) --log $(ECO_DIR)/$(2)/$(1)/equiv_fault.log \
+	  --gate $(4) --names $(ECO_DIR)/$(2)/$(1)/names.json --log $(ECO_DIR)/$(2)/$(1)/equiv_fault.log \
 	  --liberty $$$$($(call eco_orfs,$(1),$(2)) print-LIB_FILES | sed -n 's/^LIB_FILES: //p') $(eco_libs_$(1)); then \
 	  echo "eco-check-$(3): the unchanged netlist passed as well"; exit 1; \
 	else echo "eco-check-$(3): the unchanged netlist fails, as it should"; fi

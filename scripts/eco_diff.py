@@ -350,6 +350,7 @@ class Matcher:
         self.base = base
         self.patched = patched
         self.routed = routed
+        self.tainted = set()
         self.refresh()
 
     def db_names(self, bit):
@@ -389,11 +390,34 @@ class Matcher:
         value = self.patched.hash(bit)
         if value in self.net:
             return self.net[value]
+        if bit in self.tainted:
+            return None
         return self.function.get(self.patched.signature(bit))
 
     def same(self, bit, old_bit):
-        return (self.base.hash(old_bit) == self.patched.hash(bit)
-                or self.base.signature(old_bit) == self.patched.signature(bit))
+        if self.base.hash(old_bit) == self.patched.hash(bit):
+            return True
+        return bit not in self.tainted and self.base.signature(old_bit) == self.patched.signature(bit)
+
+    # nets that a new register reaches: random patterns rarely reach the cases in which a new
+    # register matters behind a wide compare, so these nets match by structure only
+    def taint(self, base_keys):
+        patched = self.patched
+        stack = []
+        for name, key in patched.keys.items():
+            if key not in base_keys:
+                cell = patched.cells[name]
+                stack += [bits[0] for pin, bits in cell['connections'].items()
+                          if cell['port_directions'].get(pin) == 'output']
+        self.tainted = set()
+        while stack:
+            bit = stack.pop()
+            if bit in self.tainted or not isinstance(bit, int):
+                continue
+            self.tainted.add(bit)
+            for sink in patched.sinks.get(bit, []):
+                if sink[0] == 'cell' and not patched.boundary(patched.cells[sink[1]]):
+                    stack.append(patched.output(sink[1]))
 
 
 # registers whose names moved, as the bits of a packed array do when a field is added, are
@@ -719,6 +743,7 @@ def main():
     moved = align(base, patched)
     base_cells = {key: name for name, key in base.keys.items()}
     match = Matcher(base, patched, read_routed(args.routed))
+    match.taint(set(base.keys.values()))
 
     endpoints = find_endpoints(base, patched, base_cells, match)
     print(f'eco_diff: {len(patched.cells)} cells patched against {len(base.cells)} in the base, '

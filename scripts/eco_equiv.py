@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import json
 import os
 import re
 import subprocess
@@ -25,7 +26,7 @@ def boundary(kind):
 # scan outputs, which only the chains drive, are left out
 # registers, clock gates and macros become ports: their outputs are inputs of the module and
 # the pins that they read are outputs, so that the module holds only the next-state logic
-def cut(data, module_name, ignored):
+def cut(data, module_name, ignored, renamed=None):
     tops = [m for m in data['modules'].values() if m.get('cells')]
     module = max(tops, key=lambda m: len(m['cells']))
     inputs = {}
@@ -52,6 +53,7 @@ def cut(data, module_name, ignored):
         kind = cell['type']
         directions = cell.get('port_directions', {})
         if boundary(kind):
+            name = (renamed or {}).get(name, name)
             for pin, bits in cell['connections'].items():
                 if pin in CLOCK_PINS or (kind.startswith('SDF') and pin in ('SI', 'SE')):
                     continue
@@ -99,10 +101,15 @@ def main():
     parser.add_argument('--hold', nargs='*', default=['scan_en', 'test_mode'])
     parser.add_argument('--ignore', nargs='*', default=['scan_out'])
     parser.add_argument('--common', action='store_true')
+    parser.add_argument('--names', help='database names of the gold netlist\'s registers')
     parser.add_argument('--log', required=True)
     args = parser.parse_args()
 
-    gold_parts = cut(read_netlist(args.gold, args.liberty), 'gold', args.ignore)
+    renamed = None
+    if args.names:
+        with open(args.names) as stream:
+            renamed = json.load(stream)['cells']
+    gold_parts = cut(read_netlist(args.gold, args.liberty), 'gold', args.ignore, renamed)
     gate_parts = cut(read_netlist(args.gate, args.liberty), 'gate', args.ignore)
     gold_in, gold_out = set(gold_parts[1]), set(gold_parts[2])
     gate_in, gate_out = set(gate_parts[1]), set(gate_parts[2])
