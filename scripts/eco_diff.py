@@ -65,6 +65,7 @@ class Netlist:
         self.data = data
         self.functions = functions
         self.signatures = {}
+        self.supports = {}
         self.override = {}
         self.instances = {}
         self.db_nets = None
@@ -139,6 +140,7 @@ class Netlist:
         if anonymous:
             self.hashes = {}
             self.signatures = {}
+            self.supports = {}
 
     def inputs(self, name):
         cell = self.cells[name]
@@ -241,6 +243,37 @@ class Netlist:
             stack.pop()
         return self.signatures[bit]
 
+    # registers, ports and macro outputs that a net depends on, as a Bloom filter
+    def support(self, bit):
+        stack = [bit]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            name = self.logic(current) if isinstance(current, int) else None
+            if name is None:
+                identity = self.hash(current)
+                if current in self.override:
+                    self.supports[current] = self.override[current][2]
+                elif identity in ('c0', 'c1', 'cx'):
+                    self.supports[current] = 0
+                else:
+                    generator = random.Random('support' + identity)
+                    self.supports[current] = (1 << generator.randrange(512)) | (1 << generator.randrange(512))
+                stack.pop()
+                continue
+            pending = [b for _, b in self.inputs(name) if b not in self.supports]
+            if pending:
+                stack.extend(pending)
+                continue
+            value = 0
+            for _, b in self.inputs(name):
+                value |= self.supports[b]
+            self.supports[current] = value
+            stack.pop()
+        return self.supports[bit]
+
     def signature_step(self, bit):
         if bit in self.override:
             return self.override[bit][1], []
@@ -295,6 +328,13 @@ class Netlist:
         else:
             inputs = [f'{p}={h}' for p, h in zip(pins, inputs)]
         return digest(kind, pin, inputs), []
+
+
+# equal functions of different support: random patterns rarely satisfy a wide compare, which
+# makes a net that depends on one look like a simpler net; a register or two of difference is
+# left to the redundancy that synthesis leaves
+def near(support, other):
+    return bin(support ^ other).count('1') <= 4
 
 
 def pattern(identity):
@@ -381,10 +421,10 @@ class Matcher:
             self.net.setdefault(base.hash(bit), bit)
             signature = base.signature(bit)
             if signature not in (0, MASK):
-                self.function.setdefault(signature, bit)
+                self.function.setdefault(signature, []).append(bit)
         for bit in base.override:
             self.net[base.hash(bit)] = bit
-            self.function[base.signature(bit)] = bit
+            self.function[base.signature(bit)] = [bit]
 
     def __call__(self, bit):
         value = self.patched.hash(bit)
@@ -392,12 +432,17 @@ class Matcher:
             return self.net[value]
         if bit in self.tainted:
             return None
-        return self.function.get(self.patched.signature(bit))
+        support = self.patched.support(bit)
+        for found in self.function.get(self.patched.signature(bit), []):
+            if near(self.base.support(found), support):
+                return found
+        return None
 
     def same(self, bit, old_bit):
         if self.base.hash(old_bit) == self.patched.hash(bit):
             return True
-        return bit not in self.tainted and self.base.signature(old_bit) == self.patched.signature(bit)
+        return (bit not in self.tainted and self.base.signature(old_bit) == self.patched.signature(bit)
+                and near(self.base.support(old_bit), self.patched.support(bit)))
 
     # nets that a new register reaches: random patterns rarely reach the cases in which a new
     # register matters behind a wide compare, so these nets match by structure only
@@ -435,6 +480,7 @@ def align(base, patched):
         for netlist in (base, patched):
             netlist.hashes = {}
             netlist.signatures = {}
+            netlist.supports = {}
         base_by_key = {key: name for name, key in base.keys.items()}
         settled = set()
         open_patched = []
@@ -471,6 +517,7 @@ def align(base, patched):
     for netlist in (base, patched):
         netlist.hashes = {}
         netlist.signatures = {}
+        netlist.supports = {}
     return moved
 
 
@@ -751,16 +798,17 @@ def main():
     substitutions = rectify(base, patched, endpoints, match)
     for old, new in substitutions:
         if not isinstance(new, tuple):
-            base.override[old] = (patched.hash(new), patched.signature(new))
+            base.override[old] = (patched.hash(new), patched.signature(new), patched.support(new))
             continue
         kind, bit, inverted = new
         source = base if kind == 'base' else patched
         value, signature = source.hash(bit), source.signature(bit)
         if inverted:
             value, signature = digest('INV', 'Y', [value]), ~signature & MASK
-        base.override[old] = (value, signature)
+        base.override[old] = (value, signature, source.support(bit))
     base.hashes = {}
     base.signatures = {}
+    base.supports = {}
     match.refresh()
     endpoints = find_endpoints(base, patched, base_cells, match)
     forbidden = {old: base.fanout(old) for old, _ in substitutions}
