@@ -28,11 +28,16 @@ eco_libs_umq_top = $(CURDIR)/$(SLICE)/umq_slice_slow.lib
 define eco_diff
 $(ECO_DIR)/$(2)/$(1)/edits.tcl: $(3) $(4) $(5) $(call eco_results,$(1),$(2))/1_2_yosys.v scripts/eco_diff.py
 	python3 scripts/eco_diff.py --base $(3) --patched $(call eco_results,$(1),$(2))/1_2_yosys.v --routed $(4) \
-	  $(if $(5),--base-names $(5)) \
+	  $(if $(5),--base-names $(5)) $(ECO_DIFF_ARGS_$(2)_$(1)) \
 	  --liberty $$$$($(call eco_orfs,$(1),$(2)) print-LIB_FILES | sed -n 's/^LIB_FILES: //p') $(eco_libs_$(1)) \
 	  --prefix eco_$(2) --edits $$@.part --names $(ECO_DIR)/$(2)/$(1)/names.json | tee $(ECO_DIR)/$(2)/$(1)/diff.log
 	mv $$@.part $$@
 endef
+
+# ECO A's substitutions carry the insert priority flop into most of the slice's port logic,
+# where the support test turns 77 new cells into about 2,800; matched by simulated function
+# alone, the result is proven by make eco-check-slice-a
+ECO_DIFF_ARGS_a_umq_slice = --loose
 
 $(eval $(call eco_diff,umq_slice,a,$(SLICE)/1_2_yosys.v,$(SLICE)/6_final.v))
 $(eval $(call eco_diff,umq_slice,b,$(SLICE)/1_2_yosys.v,$(SLICE)/6_final.v))

@@ -330,13 +330,6 @@ class Netlist:
         return digest(kind, pin, inputs), []
 
 
-# equal functions of different support: random patterns rarely satisfy a wide compare, which
-# makes a net that depends on one look like a simpler net; a register or two of difference is
-# left to the redundancy that synthesis leaves
-def near(support, other):
-    return bin(support ^ other).count('1') <= 4
-
-
 def pattern(identity):
     if identity == 'c0':
         return 0
@@ -390,7 +383,8 @@ class Matcher:
         self.base = base
         self.patched = patched
         self.routed = routed
-        self.tainted = set()
+        self.new_roots = 0
+        self.loose = False
         self.refresh()
 
     def db_names(self, bit):
@@ -430,39 +424,38 @@ class Matcher:
         value = self.patched.hash(bit)
         if value in self.net:
             return self.net[value]
-        if bit in self.tainted:
-            return None
         support = self.patched.support(bit)
         for found in self.function.get(self.patched.signature(bit), []):
-            if near(self.base.support(found), support):
+            if self.near(self.base.support(found), support):
                 return found
         return None
 
     def same(self, bit, old_bit):
         if self.base.hash(old_bit) == self.patched.hash(bit):
             return True
-        return (bit not in self.tainted and self.base.signature(old_bit) == self.patched.signature(bit)
-                and near(self.base.support(old_bit), self.patched.support(bit)))
+        return (self.base.signature(old_bit) == self.patched.signature(bit)
+                and self.near(self.base.support(old_bit), self.patched.support(bit)))
 
-    # nets that a new register reaches: random patterns rarely reach the cases in which a new
-    # register matters behind a wide compare, so these nets match by structure only
-    def taint(self, base_keys):
-        patched = self.patched
-        stack = []
-        for name, key in patched.keys.items():
+    # equal functions of different support: random patterns rarely satisfy a wide compare, which
+    # makes a net that depends on one look like a simpler net. A tenth of difference is left to
+    # the redundancy that synthesis leaves, but not on the new registers, which the patterns
+    # rarely reach behind such a compare
+    def near(self, support, other):
+        if self.loose:
+            return True
+        if (support ^ other) & self.new_roots:
+            return False
+        size = max(bin(support).count('1'), bin(other).count('1'))
+        return bin(support ^ other).count('1') <= max(4, size // 10)
+
+    def mark_new(self, base_keys):
+        self.new_roots = 0
+        for name, key in self.patched.keys.items():
             if key not in base_keys:
-                cell = patched.cells[name]
-                stack += [bits[0] for pin, bits in cell['connections'].items()
-                          if cell['port_directions'].get(pin) == 'output']
-        self.tainted = set()
-        while stack:
-            bit = stack.pop()
-            if bit in self.tainted or not isinstance(bit, int):
-                continue
-            self.tainted.add(bit)
-            for sink in patched.sinks.get(bit, []):
-                if sink[0] == 'cell' and not patched.boundary(patched.cells[sink[1]]):
-                    stack.append(patched.output(sink[1]))
+                cell = self.patched.cells[name]
+                for pin, bits in cell['connections'].items():
+                    if cell['port_directions'].get(pin) == 'output':
+                        self.new_roots |= self.patched.support(bits[0])
 
 
 # registers whose names moved, as the bits of a packed array do when a field is added, are
@@ -777,6 +770,7 @@ def main():
     parser.add_argument('--edits', required=True)
     parser.add_argument('--names', required=True)
     parser.add_argument('--base-names')
+    parser.add_argument('--loose', action='store_true', help='match by simulated function alone')
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
 
@@ -790,7 +784,8 @@ def main():
     moved = align(base, patched)
     base_cells = {key: name for name, key in base.keys.items()}
     match = Matcher(base, patched, read_routed(args.routed))
-    match.taint(set(base.keys.values()))
+    match.mark_new(set(base.keys.values()))
+    match.loose = args.loose
 
     endpoints = find_endpoints(base, patched, base_cells, match)
     print(f'eco_diff: {len(patched.cells)} cells patched against {len(base.cells)} in the base, '
