@@ -49,7 +49,7 @@ $(eval $(call eco_diff,umq_top,b,$(TOP)/1_2_yosys.v,$(TOP)/6_final.v))
 ECO_APPLY = flow/lib/eco_apply.tcl
 
 define eco_apply
-$(call eco_results,$(1),$(2))/6_final.odb: $(3) $(ECO_DIR)/$(2)/$(1)/edits.tcl $(ECO_APPLY) scripts/spef_without.py
+$(call eco_results,$(1),$(2))/6_final.odb: $(3) $(basename $(3)).spef $(ECO_DIR)/$(2)/$(1)/edits.tcl $(ECO_APPLY) scripts/spef_without.py
 	cp $(3) $(call eco_results,$(1),$(2))/6_0_base.odb
 	cp $(basename $(3)).sdc $(call eco_results,$(1),$(2))/6_0_base.sdc
 	$(call eco_orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/$(ECO_APPLY) RUN_LOG_NAME_STEM=6_eco \
