@@ -51,8 +51,14 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/umq_top/rc.tcl flow/lib/rc.tcl
 	$(TOP_ORFS) do-5_1_grt
 
 top-route: $(TOP)/5_route.odb
-$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
+# routed slew and setup misses are repaired by threshold voltage swaps in the routed DEF,
+# as at the slice (in run c03 a buffer with 106 loads reached 338 ps against 320)
+$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(ROUTE_REPAIR)
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_swap.tcl RUN_LOG_NAME_STEM=5_4_swap
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_swap_read.tcl RUN_LOG_NAME_STEM=5_4_swap_read
+	cp $(TOP)/5_4_repair.odb $(TOP)/5_route.odb
 
 top-final: $(TOP)/6_final.gds
 $(TOP)/6_final.gds: $(TOP)/5_route.odb
