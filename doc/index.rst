@@ -12,3 +12,4 @@ match slices.
    plan
    design_review
    model
+   integration

@@ -37,3 +37,5 @@ the stage did not produce the figure.
    "c02", "umq_slice", "GDS and sign-off, routed repair by Vt swaps, 74764c9", "-", "-", "+0.009", "0", "+0.004", "0", "0", ":doc:`c02_closure`"
    "c02", "umq_top", "GDS and sign-off, ba5c1f4: setup, slew and a port buffer missed", "-", "-", "-0.030", "-0.755", "+0.002", "0", "-", ":doc:`c02_closure`"
    "t10", "umq_top", "GDS, run 14 on c02's placement, ea39f88 (setup, slew, port buffer and clock slew met)", "18,526 with fill", "1,832.9", "+0.045", "0", "+0.004", "0", "0 (router)", ":doc:`t10_top_timing`"
+   "c03", "umq_slice", "GDS and sign-off from an empty build folder (e680e55, sign-off at fd030a4): hold and slew missed", "33,633", "4,581.2", "+0.005", "0", "-0.010", "0", "0", ":doc:`c03_closure`"
+   "c03", "umq_top", "GDS and sign-off (c50d71a): slew and hold on scan_in[5] missed, ir open", "11,851", "1,624.5", "+0.047", "0", "-0.004", "0", "0", ":doc:`c03_closure`"
