@@ -49,8 +49,11 @@ slow these paths enough (one SLVT cell among four buffers on the worst path).
 A routed stage that puts buffers ahead of the 16 endpoints under 8 ps (23
 buffers), legalises only them and routes only their 39 nets again was tried on
 a copy of the routed slice. The router still walks the whole block in every
-pass: its first pass took 20 minutes at four threads and ended with 364
-violations, and the stage was stopped. It is not in the flow.
+pass. A second try, at four threads beside the top's sign-off, spent 8
+minutes on pin access and 26 minutes on its first pass, and its violations
+went 471, 220, 213 and 163 over four passes; it was stopped in the fifth,
+74 minutes in. The stage is not in the flow: the hold margin at the SRAM
+inputs has to be there before detailed routing.
 
 The slew misses remain after the routed repair swapped the driver of the worst
 net (``_28731_``, OR3x1) to its SLVT twin; the flow's own report reads the same
