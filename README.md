@@ -109,8 +109,8 @@ Open:
   slew on one net and its hold on `scan_in[5]`, and the record rows of both
   levels (the slice's from c02's older RTL, the top's from c01). A routed
   stage that buffers the slice's hold misses and routes only their nets was
-  tried; the router walks the whole block in each pass, 20 minutes for the
-  first, so it is not in the flow.
+  tried; the router walks the whole block in each pass (26 minutes for the
+  first), and four passes left 163 violations, so it is not in the flow.
 - Flat timing passes setup and misses hold on `scan_in[5]` at SS by 14.2 ps
   (c03). Its input paths count from a slice register's early arrival and
   capture at a top register on a padded leaf; the top's own sign-off picks a
