@@ -39,3 +39,4 @@ the stage did not produce the figure.
    "t10", "umq_top", "GDS, run 14 on c02's placement, ea39f88 (setup, slew, port buffer and clock slew met)", "18,526 with fill", "1,832.9", "+0.045", "0", "+0.004", "0", "0 (router)", ":doc:`t10_top_timing`"
    "c03", "umq_slice", "GDS and sign-off from an empty build folder (e680e55, sign-off at fd030a4): hold and slew missed", "33,633", "4,581.2", "+0.005", "0", "-0.010", "0", "0", ":doc:`c03_closure`"
    "c03", "umq_top", "GDS and sign-off (c50d71a): slew and hold on scan_in[5] missed, ir open", "11,851", "1,624.5", "+0.047", "0", "-0.004", "0", "0", ":doc:`c03_closure`"
+   "t11", "umq_top", "global route, run 15 on c03's placement (input hold margin)", "19,069 with fill", "-", "+0.035", "0", "-", "-", "-", ":doc:`t11_top_input_hold`"

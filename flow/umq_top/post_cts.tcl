@@ -98,6 +98,16 @@ source [file join [file dirname [info script]] ports.tcl]
 buffer_bare_scan_inputs $chains
 estimate_parasitics -placement
 
+# input hold margin, for the repair only
+# every input budget counts from the register at the mean clock arrival, which the
+# sign-off picks again on the routed top (8 ps earlier than this one on scan_in[5] in run
+# c03) and the flat session among the slice registers (14.2 ps short there), so the
+# inputs are repaired to 25 ps of hold more than the constraints ask
+set input_hold -25
+set_input_delay {*}$core -min $input_hold [get_ports {ins_valid ins_header[*] resp_ready}]
+set_input_delay {*}$core -min $input_hold [concat $search_inputs $core_scan_in]
+set_input_delay {*}$fabric -min $input_hold [concat $ahb_inputs [get_ports {scan_in[6]}]]
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
