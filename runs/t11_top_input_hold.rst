@@ -30,8 +30,9 @@ Hold, flow report (run 15: tighter inputs)  +10.0 ps     -10.9 ps
 Standard cells with fill                    18,358       19,069
 ==========================================  ===========  ===========
 
-The repair reached the extra 25 ps on most inputs. It stopped 11.7 ps short
-of the tighter delay on ``resp_status[0]_reg``, behind ``resp_ready``, whose
-setup budget leaves no room for more delay, so that path keeps about 13 ps of
-hold over the flow's reference. ``scan_in[5]`` has setup to spare. The run
-was not routed or signed off; the next full run judges it.
+Against the tighter delays the repair ended at -11.7 ps (-47.3 ps in all), on
+``resp_status[0]_reg`` behind ``resp_ready``, whose setup budget leaves no
+room for more delay. Every input thus keeps at least 13.3 ps of hold over the
+flow's reference, against 10 ps in c03; how many reached the full 35 ps was
+not counted. The run was not routed or signed off; the next full run judges
+it.
