@@ -116,7 +116,9 @@ Open:
   capture at a top register on a padded leaf; the top's own sign-off picks a
   top register as its reference. With c02's slice (run 14) the same top
   flow passed flat timing, so the input hold paths need more margin than
-  the flow's 10 ps.
+  the flow's 10 ps. The top's flow now repairs input hold 25 ps past the
+  constraints' minimum delays (run 15, `runs/t11_top_input_hold.rst`),
+  judged at global route only and not yet signed off.
 - The top's static drop: with each slice counted at its own run's power the
   command gives VDD 3.05% and VSS 3.32% (on the c02 top) at the centre
   columns of the slices' M6 pins, where it joins each slice's whole current;
