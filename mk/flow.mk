@@ -54,12 +54,18 @@ slice-route: $(SLICE)/5_route.odb
 # routed setup is repaired by threshold voltage swaps chosen on the extracted database and
 # made in the routed DEF, whose database then stands as the routed one
 ROUTE_REPAIR = flow/lib/route_repair.tcl flow/lib/route_swap.tcl flow/lib/route_swap_read.tcl
+
+# route_repair(orfs call, results folder)
+define route_repair
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_swap.tcl RUN_LOG_NAME_STEM=5_4_swap
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_swap_read.tcl RUN_LOG_NAME_STEM=5_4_swap_read
+	cp $(2)/5_4_repair.odb $(2)/5_route.odb
+endef
+
 $(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb $(ROUTE_REPAIR)
 	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
-	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_swap.tcl RUN_LOG_NAME_STEM=5_4_swap
-	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_swap_read.tcl RUN_LOG_NAME_STEM=5_4_swap_read
-	cp $(SLICE)/5_4_repair.odb $(SLICE)/5_route.odb
+	$(call route_repair,$(SLICE_ORFS),$(SLICE))
 
 slice-final: $(SLICE)/6_final.gds
 $(SLICE)/6_final.gds: $(SLICE)/5_route.odb
@@ -128,7 +134,10 @@ slice-picture-%: $(SLICE)/%.odb
 # one session a corner, so that each view keeps its own clock-to-output
 SLICE_VIEW_CORNERS = slow typical fast
 slice-views: $(SLICE)/umq_slice.lef
+# views(orfs call, corners)
+views = $(foreach corner,$(2),$(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl \
+  CORNERS=$(corner) VIEW_CORNERS='$(2)' RUN_LOG_NAME_STEM=views_$(corner) &&) true
+
 $(SLICE)/umq_slice.lef: $(SLICE)/6_final.gds flow/lib/views.tcl constraints/umq_slice.func.sdc
-	$(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl \
-	  CORNERS=$(corner) VIEW_CORNERS='$(SLICE_VIEW_CORNERS)' RUN_LOG_NAME_STEM=views_$(corner) &&) true
+	$(call views,$(SLICE_ORFS),$(SLICE_VIEW_CORNERS))
 	@ls -l $(SLICE)/umq_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE)/umq_slice_$(corner).lib)

@@ -55,10 +55,7 @@ top-route: $(TOP)/5_route.odb
 # as at the slice (in run c03 a buffer with 106 loads reached 338 ps against 320)
 $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(ROUTE_REPAIR)
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_swap.tcl RUN_LOG_NAME_STEM=5_4_swap
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_swap_read.tcl RUN_LOG_NAME_STEM=5_4_swap_read
-	cp $(TOP)/5_4_repair.odb $(TOP)/5_route.odb
+	$(call route_repair,$(TOP_ORFS),$(TOP))
 
 top-final: $(TOP)/6_final.gds
 $(TOP)/6_final.gds: $(TOP)/5_route.odb
@@ -69,8 +66,7 @@ $(TOP)/6_final.gds: $(TOP)/5_route.odb
 TOP_VIEW_CORNERS = slow typical fast
 top-views: $(TOP)/umq_top.lef
 $(TOP)/umq_top.lef: $(TOP)/6_final.gds flow/lib/views.tcl constraints/umq_top.func.sdc
-	$(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl \
-	  CORNERS=$(corner) VIEW_CORNERS='$(TOP_VIEW_CORNERS)' RUN_LOG_NAME_STEM=views_$(corner) &&) true
+	$(call views,$(TOP_ORFS),$(TOP_VIEW_CORNERS))
 	@ls -l $(TOP)/umq_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP)/umq_top_$(corner).lib)
 
 # the floorplan of a stage against the plan, such as make top-check-2_floorplan
