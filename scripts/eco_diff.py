@@ -213,35 +213,28 @@ class Netlist:
         labels = self.names.get(bit)
         return labels[0][1] if labels else f'bit{bit}'
 
-    def hash(self, bit):
+    # a value computed from the values of the inputs, without recursion
+    @staticmethod
+    def evaluate(bit, cache, step):
         stack = [bit]
         while stack:
             current = stack[-1]
-            if current in self.hashes:
+            if current in cache:
                 stack.pop()
                 continue
-            value, pending = self.hash_step(current)
+            value, pending = step(current)
             if pending:
                 stack.extend(pending)
                 continue
-            self.hashes[current] = value
+            cache[current] = value
             stack.pop()
-        return self.hashes[bit]
+        return cache[bit]
+
+    def hash(self, bit):
+        return self.evaluate(bit, self.hashes, self.hash_step)
 
     def signature(self, bit):
-        stack = [bit]
-        while stack:
-            current = stack[-1]
-            if current in self.signatures:
-                stack.pop()
-                continue
-            value, pending = self.signature_step(current)
-            if pending:
-                stack.extend(pending)
-                continue
-            self.signatures[current] = value
-            stack.pop()
-        return self.signatures[bit]
+        return self.evaluate(bit, self.signatures, self.signature_step)
 
     # registers, ports and macro outputs that a net depends on, as a Bloom filter
     def support(self, bit):
