@@ -36,3 +36,7 @@ room for more delay. Every input thus keeps at least 13.3 ps of hold over the
 flow's reference, against 10 ps in c03; how many reached the full 35 ps was
 not counted. The run was not routed or signed off; the next full run judges
 it.
+
+.. image:: t11_top_grt.png
+
+The top after global route in run 15.
