@@ -156,3 +156,11 @@ Not done in this run
 
 The top's record rows, which still hold c01's figures, were not renewed, and
 neither were the slice's. No layout check ran on an ECO revision.
+
+.. image:: c03_slice_final.png
+
+The routed slice of run c03.
+
+.. image:: c03_top_final.png
+
+The routed top of run c03, after its routed repair.

@@ -106,3 +106,7 @@ others). The top's own views were
 written from it one corner a session (``make top-views``), and their
 clock-to-output of ``resp_valid`` differs by corner (749 ps slow, 565 ps
 typical, 461 ps fast at the smallest load).
+
+.. image:: t10_top_final.png
+
+The routed top of run 14.
