@@ -34,7 +34,9 @@ foreach inst [$block getInsts] {
 # whose incremental route is never ended
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+# 10 ps above what the sign-off asks, so that a swap that the DEF round trip times a little
+# differently still passes
+repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
 
 set swapped 0
 foreach inst [$block getInsts] {

@@ -114,10 +114,14 @@ Open:
   SLVT twin instead. Finished by hand, c05's slice misses setup by 3.9 ps on
   the same pool write path and hold by 0.6 ps on the `cfg_ctrl[1]` input;
   the top was not built in c05. Neither level's record in
-  `runs/signoff.csv` has been renewed since c02 and c01. These misses stand
-  in `signoff/pending` with their c05 figures (a `--only slack,record` run
-  reads the slack rows as open; the record row needs the full run's layout
-  figures, without which it reads as a row under which nothing fails).
+  `runs/signoff.csv` has been renewed since c02 and c01. The flow now asks
+  20 ps of extra hold at the SRAM clock pins instead of 30 (fewer hold
+  buffers on the nets that the pool write pick shares), 10 ps of extra input
+  hold in the slice's repairs, and a 10 ps setup margin in the routed repair;
+  these changes have not yet been through a full run. The slice's c05 rows
+  were taken out of `signoff/pending`, so that the next full run with
+  `--record` shows these misses as failures if they remain (c05's figures:
+  setup -3.9 ps at SS, hold -0.6 ps at FF in both modes).
 - Flat timing in c04 misses setup by 5.7 ps on a path through a slice port,
   besides the slice's own miss; the path was not read before c04's build
   folder was lost. Flat hold passes (c04), which c03 missed on `scan_in[5]`.
