@@ -602,6 +602,7 @@ global_route -end_incremental
 
 # the netlist is final here, and its proof need not wait for the router
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/6_final_logic.v
+write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 
 proc route {} {
   set arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
@@ -610,18 +611,36 @@ proc route {} {
   detailed_route {*}$arguments
 }
 
-# an untouched net whose pins lost access stops the router with DRT-1231; its wires go too
-if {[catch route message]} {
-  utl::warn FLW 988 "detailed routing stopped: $message"
-  set retry 0
-  foreach line [split $message "\n"] {
-    if {[regexp {net (\S+)} $line -> name] && [set net [$block findNet $name]] ne "NULL"} {
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      incr retry
-    }
+# a pin that lost every access point stops the router with DRT-1231, which names the pin
+# in the log (run c06's slice under ECO A: an untouched flop's scan enable pin, on the
+# scan enable net that the new flops join and that is routed again whole); the signal
+# nets with wires over that pin's cell go too, and the router runs again, at most four
+# times
+proc blocked_pin {} {
+  set stream [open $::env(LOG_DIR)/6_eco.log]
+  set text [read $stream]
+  close $stream
+  set found ""
+  foreach {all name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set found $name
   }
-  utl::info FLW 989 "$retry more nets to route"
-  route
+  return $found
+}
+set attempt 0
+while {[catch route message]} {
+  incr attempt
+  set pin [blocked_pin]
+  utl::warn FLW 988 "detailed routing stopped: $message[expr {$pin ne "" ? " at $pin" : ""}]"
+  if {$pin eq "" || $attempt > 4} {
+    utl::error FLW 995 "eco $stem: detailed routing stopped ($message) after $attempt tries"
+  }
+  set inst_name [file dirname $pin]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+  if {$inst eq "NULL"} { utl::error FLW 995 "eco $stem: no instance $inst_name for the blocked pin" }
+  set around [crossing_nets $block [dict create [$inst getName] 1] 270]
+  foreach net $around { odb::dbWire_destroy [$net getWire] }
+  utl::info FLW 989 "[llength $around] nets with wires over [$inst getName] to route again"
 }
 
 set violations 0
