@@ -2,31 +2,31 @@ name,figure,value
 umq_slice,bench_match_latency_cycles,9
 umq_slice,bench_slice_insert_cycles,4
 umq_slice,bench_slice_match_cycles,4
-umq_slice,cell_area_um2,4482.64
+umq_slice,cell_area_um2,4716.6
 umq_slice,core_area_um2,17444.4
 umq_slice,die_area_um2,18027.8
 umq_slice,excepted_endpoints,0
 umq_slice,exceptions,2
-umq_slice,hold_slack_ns,0.003862
+umq_slice,hold_slack_ns,0.001308
 umq_slice,period_ns,1.111
-umq_slice,power_mw,49.6242
-umq_slice,setup_slack_ns,0.00866
-umq_slice,synth_cells,27391
+umq_slice,power_mw,49.8819
+umq_slice,setup_slack_ns,0.010332
+umq_slice,synth_cells,28062
 umq_slice,timed_endpoints,24740
-umq_slice,wire_length_um,256950
+umq_slice,wire_length_um,260950
 umq_top,bench_match_latency_cycles,9
 umq_top,bench_slice_insert_cycles,4
 umq_top,bench_slice_match_cycles,4
-umq_top,cell_area_um2,1753.38
+umq_top,cell_area_um2,1714.36
 umq_top,core_area_um2,100384
 umq_top,die_area_um2,103170
 umq_top,excepted_endpoints,6924
 umq_top,exceptions,18
-umq_top,hold_slack_ns,0.007024
+umq_top,hold_slack_ns,0.008073
 umq_top,max_delays_ns,1.111
 umq_top,period_ns,1.111
-umq_top,power_mw,216.64
-umq_top,setup_slack_ns,0.027353
+umq_top,power_mw,217.026
+umq_top,setup_slack_ns,0.00799
 umq_top,synth_cells,9629
 umq_top,timed_endpoints,10738
-umq_top,wire_length_um,259031
+umq_top,wire_length_um,260706

@@ -44,3 +44,9 @@ the stage did not produce the figure.
    "c04", "umq_top", "make signoff, 1dac420: every check but levels passed, ir open", "12,752", "1,692.2", "+0.031", "0", "+0.006", "0", "0", ":doc:`c04_closure`"
    "s13", "umq_slice", "global route, rebuild from c04's placement at 47d18a6 (setup uncertainty at the SRAM pins)", "-", "-", "-0.016", "-0.039", "-", "-", "-", ":doc:`c04_closure`"
    "c05", "umq_slice", "make signoff from an empty build folder, 47d18a6: stopped at the routed repair (resize); repaired by hand, setup and one input hold missed", "-", "4,779.2", "-0.004", "-0.004", "-0.001", "0", "0", ":doc:`c05_slice`"
+   "c06", "umq_slice", "make signoff from an empty build folder, 0a8cc22: SIGNOFF PASS", "35,385", "4,716.6", "+0.010", "0", "+0.001", "0", "0", ":doc:`c06_closure`"
+   "c06", "umq_top", "make signoff, 0a8cc22: SIGNOFF OPEN (ir, tool); flat setup missed by 22.0 ps on scan_in[1]", "-", "1,695.2", "+0.028", "0", "+0.003", "0", "0", ":doc:`c06_closure`"
+   "s14", "umq_slice", "global route, c06's placement, clock tree stage repaired on global route parasitics (not adopted)", "-", "-", "-0.010", "-0.014", "-", "-", "-", ":doc:`c06_closure`"
+   "t12", "umq_top", "GDS on c06's slice, long-wire repeaters (b00f67c): flat timing passed", "-", "-", "+0.012 (flow)", "0", "0.000 (flow)", "0", "0", ":doc:`c06_closure`"
+   "c07", "umq_slice", "make signoff from an empty build folder, b00f67c: SIGNOFF PASS", "35,385", "4,716.6", "+0.010", "0", "+0.001", "0", "0", ":doc:`c07_closure`"
+   "c07", "umq_top", "make signoff, b00f67c: SIGNOFF OPEN (ir, tool only); every own check passed", "13,026", "1,714.4", "+0.008", "0", "+0.008", "0", "0", ":doc:`c07_closure`"

@@ -17,50 +17,47 @@ ordering, `plan.rst` for the design, floorplan, budgets and the RTL freeze,
 `integration.rst` for the chip integration notes.
 Run records are in `runs/` (`runs/table.rst` lists them).
 
-**Not signed off.** The last full rebuild is run c04 (`runs/c04_closure.rst`):
-one `make signoff` from an empty build folder on commit 1dac420. `umq_slice`
-misses setup at SS by 29.9 ps on its SRAM data inputs, because the flow's hold
-margin at the SRAM clock pins removed the setup uncertainty from the flow's own
-timing (corrected in 47d18a6, not yet signed off); `umq_top` passes every check
-but `levels`, which reads the slice's failure, and its static drop stands open
-as a fault of the sign-off command's model of the slices. The project's flat
-timing misses setup through the slice's miss and by 5.7 ps on a path through a
-slice port. A later slice rebuild on 47d18a6 (run c05, `runs/c05_slice.rst`)
-misses setup by 3.9 ps and hold by 0.6 ps; its top was not built.
+**Base revision: `umq_slice` SIGNOFF PASS; `umq_top` SIGNOFF OPEN** with only
+its two `tool:` rows on static drop open (a fault of the sign-off command's
+model of the slices; the project's own drop check passes), from run c07
+(`runs/c07_closure.rst`): one `make signoff` from an empty build folder on
+commit b00f67c, in which every own check passed, flat timing included. Later
+commits change only the ECO stage, the run records and this file. The ECO
+revision is not signed off and release 1.0 is not made (see Closed and open).
 
 ## Targets and results
 
 Each figure names its run (records in `runs/`) and the commit it was made
 from. Timing is setup at SS (0.63 V, 100 C) with 5% derates and 35 ps
 uncertainty, and hold at FF, from the `signoff` command unless a project
-script is named. The table is from run c04 (`make signoff` on commit 1dac420)
+script is named. The table is from run c07 (`make signoff` on commit b00f67c)
 unless the run column says otherwise.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Slice insert rate | one per 4 cycles | 4.00 cycles | bench `workload`, c04 |
-| Slice first-candidate match rate | one per 4 cycles | 4.00 cycles | bench `workload`, c04 |
-| First-candidate match latency | at most 13 cycles | 9 cycles | bench `workload`, c04 |
-| Cells per slice | about 26,000 | 28,062 at synthesis (c03), 36,340 placed (c04) | c03, c04 |
-| Cells at the top | about 12,000 | 12,752 placed, 9,629 at synthesis | c04 |
-| Cells in all levels | about 116,000 | 111,911 | c03 |
-| Macros | 26 | 26 (6 per slice, 2 at the top) | c04 |
-| Slice setup and hold at 1.111 ns | met | setup -29.9 ps at SS on 116 SRAM data inputs (missed); hold +6.1 ps at FF | c04 |
-| Slice slew | at most 320 ps | 271.3 ps | c04 |
-| Top setup and hold, own paths | met | +31.0 ps setup; hold +26.0 ps at SS, +5.8 ps at FF | c04 |
-| Top slew | at most 320 ps | 279.5 ps | c04 |
-| Flat setup and hold across the levels | met | setup -29.9 ps at SS (the slice's miss) and -5.7 ps through a slice port (missed); hold +26.0 ps at SS, +5.8 ps at FF | `make flat-timing`, c04 |
-| Clock arrival at port registers across levels | within 55.6 ps of the mean | 37.3 ps at SS, 43.3 ps at FF | `make clock-levels`, c04 |
-| Slice die | 17,900 to 18,050 um2 | 158.598 x 113.67 um, 18,028 um2 | c03 (held in c04) |
-| Top die | 102,900 to 103,400 um2 | 370.98 x 278.10 um, 103,170 um2 | c04 |
-| SLVT share of cells | at most 25% | slice 5.3%, top 10.6% | `make vt-mix-*`, c04 |
-| Static IR drop, slice | at most 1% | 0.618% | c04 |
-| Static IR drop, top | at most 2% | sign-off: VDD 3.07%, VSS 3.34% (open, tool); own solver with each slice's pin currents: VDD about 1.6%, VSS 1.61% (met) | c04, `make ir-top` |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.3% and 99.26% | c04 |
-| Mutants | 26 of 30, 14 of 20 in control | slice 26 and 20, top 28 and 19 | c04 |
-| Power at the workload | reported | slice 49.9 mW, whole block 217.0 mW | c04 |
-| Scan chains | every flop on a chain, flush passes | 7 chains at the top, 0 errors | `make scan-flush-*`, c04 |
-| Sign-off verdict | SIGNOFF PASS | slice SIGNOFF FAIL (slack); top SIGNOFF FAIL (levels; ir open as a fault of the command) | c04 |
+| Slice insert rate | one per 4 cycles | 4.00 cycles | bench `workload`, c07 |
+| Slice first-candidate match rate | one per 4 cycles | 4.00 cycles | bench `workload`, c07 |
+| First-candidate match latency | at most 13 cycles | 9 cycles | bench `workload`, c07 |
+| Cells per slice | about 26,000 | 28,062 at synthesis, 35,385 placed | c07 |
+| Cells at the top | about 12,000 | 13,026 placed, 9,629 at synthesis | c07 |
+| Cells in all levels | about 116,000 | 121,877 at synthesis (4 x 28,062 + 9,629), 154,566 placed | c07 |
+| Macros | 26 | 26 (6 per slice, 2 at the top) | c07 |
+| Slice setup and hold at 1.111 ns | met | setup +10.3 ps at SS, hold +1.3 ps at FF | c07 |
+| Slice slew | at most 320 ps | 296.7 ps | c07 |
+| Top setup and hold, own paths | met | setup +8.0 ps at SS, hold +8.1 ps at FF | c07 |
+| Top slew | at most 320 ps | 286.6 ps | c07 |
+| Flat setup and hold across the levels | met | setup +8.9 ps at SS (+43.6 ps through a slice port); hold +29.4 ps at SS, +2.1 ps at FF | `make flat-timing`, c07 |
+| Clock arrival at port registers across levels | within 55.6 ps of the mean | 44.5 ps at SS, 49.6 ps at FF | `make clock-levels`, c07 |
+| Slice die | 17,900 to 18,050 um2 | 158.598 x 113.67 um, 18,028 um2 | c07 |
+| Top die | 102,900 to 103,400 um2 | 370.98 x 278.10 um, 103,170 um2 | c07 |
+| SLVT share of cells | at most 25% | slice 5.5%, top 11.7% | `make vt-mix-*`, c07 |
+| Static IR drop, slice | at most 1% | VDD 0.52%, VSS 0.62% | c07 |
+| Static IR drop, top | at most 2% | sign-off: VDD 3.07%, VSS 3.33% (open, tool); own solver with each slice's pin currents: VDD 1.65%, VSS 1.61% (met) | c07, `make ir-top` |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.30% and 99.26% | c07 |
+| Mutants | 85% of all, 70% of control | slice 26 of 30 (86.7%; 83.3% by its own bench alone) and 20 of 20, top 28 of 30 and 19 of 20 | c07 |
+| Power at the workload | reported | slice 49.9 mW, whole block 217.0 mW | c07 |
+| Scan chains | every flop on a chain, flush passes | 4 slice chains, 7 top chains, 0 errors | `make scan-flush-*`, c07 |
+| Sign-off verdict | SIGNOFF PASS | slice SIGNOFF PASS; top SIGNOFF OPEN (ir, two `tool:` rows only) | c07 |
 
 Figures that pass through an SRAM rest on the kit's typical-only SRAM views
 with a 10% derate, so they are estimates. Power comes from a simulation
@@ -104,42 +101,45 @@ Closed:
   and bench changes (`make eco-a`, `eco-b`, `eco-ab`, with `eco-sim-*` and
   `eco-slice-sim-*` benches).
 
+Closed by run c07 (`runs/c06_closure.rst`, `runs/c07_closure.rst`):
+- The slice's setup on the pool write path and its input hold: the repairs
+  ask 20 ps of extra hold at the SRAM clock pins (was 30) and 10 ps at the
+  inputs, and the routed repair keeps a 10 ps setup margin (0a8cc22).
+- Flat timing: run c06 missed setup by 22.0 ps from the top's `scan_in[1]`
+  over a 288 um net to u_slice0; the top's placement now breaks wires longer
+  than 250 um (b00f67c), and c07's flat session passes.
+- `runs/signoff.csv` holds c07's figures.
+
 Open:
-- Run c04's slice misses setup at SS by 29.9 ps (116 SRAM data inputs).
-  The flow set its 40 ps hold margin at the SRAM clock pins as a hold-only
-  uncertainty, which also removed the 35 ps setup uncertainty from those
-  pins in the flow's own timing; 47d18a6 sets both. Run c05 (`make signoff`
-  on 47d18a6, `runs/c05_slice.rst`) stopped at the slice's routed repair,
-  whose resizer sized two buffers up; the repair now gives such a cell its
-  SLVT twin instead. Finished by hand, c05's slice misses setup by 3.9 ps on
-  the same pool write path and hold by 0.6 ps on the `cfg_ctrl[1]` input;
-  the top was not built in c05. Neither level's record in
-  `runs/signoff.csv` has been renewed since c02 and c01. The flow now asks
-  20 ps of extra hold at the SRAM clock pins instead of 30 (fewer hold
-  buffers on the nets that the pool write pick shares), 10 ps of extra input
-  hold in the slice's repairs, and a 10 ps setup margin in the routed repair;
-  these changes have not yet been through a full run. The slice's c05 rows
-  were taken out of `signoff/pending`, so that the next full run with
-  `--record` shows these misses as failures if they remain (c05's figures:
-  setup -3.9 ps at SS, hold -0.6 ps at FF in both modes).
-- Flat timing in c04 misses setup by 5.7 ps on a path through a slice port,
-  besides the slice's own miss; the path was not read before c04's build
-  folder was lost. Flat hold passes (c04), which c03 missed on `scan_in[5]`.
-- The top's static drop: with each slice counted at its own run's power the
-  command gives VDD 3.05% and VSS 3.32% (on the c02 top) at the centre
-  columns of the slices' M6 pins, where it joins each slice's whole current;
-  the project's solver with each slice's pin currents gives 1.66% and 1.61%
-  against the 2% share. c02's passing figures (0.79% and 1.25%) counted no
-  slice power, because c02's `levels` check had failed.
+- The slice's hold is thin: +1.3 ps at FF on the pool SRAM write data. A
+  global route probe (`runs/c06_closure.rst`, run s14) showed the clock tree
+  stage's repairs working from a placement estimate that puts the pool SRAM
+  clock pins 34 ps early at FF; repairing on global route parasitics was
+  tried at global route only and not adopted.
+- The comment on the SRAM hold margin in `flow/lib/post_cts.tcl` gives the
+  loss of run c03 as 29.6 ps; it was 19.6 ps. The setting stands; the
+  comment is an input of the slice's stages and was left until the next
+  rebuild.
+- The slice's mutant score by its own bench alone is 83.3%, against the 85%
+  that binds at a release (86.7% with every bench).
+- The top's static drop: the command gives VDD 3.07% and VSS 3.33% (c07) at
+  the centre columns of the slices' M6 pins, where it joins each slice's
+  whole current; the project's solver with each slice's pin currents gives
+  1.65% and 1.61% against the 2% share (`signoff/pending`, `tool:` rows).
 - The ECO stages (`make eco-slice-a`, `eco-slice-b`, `eco-slice-ab`,
   `eco-top-b`, with `make eco-check-*` proofs) compare the patched synthesis
   with the base netlist, apply the new logic to the routed database and
-  route the changed nets and the nets that cross the new cells. On c03's
-  slice, ECO B added 96 cells and removed 69 (of 300), and ECO A added 96
-  and removed 6. The ECO sign-off configurations
+  route the changed nets and the nets that cross the new cells. On c06's
+  slice, ECO A added 99 cells and removed 6, and ECO B added 105 and removed
+  69 (of 300). Neither routes: the router stops with DRT-1231 on the scan
+  enable pin of an untouched flop (`rejected_odd[8]_reg/SE` under both
+  ECOs, with no new cell within 2 um of it), and after the retries the
+  incremental global route had left 607 of ECO B's 896 nets to route without
+  guides, which ended as 659 nets without wires and 693 router violations. A
+  full global route gives every such net a guide, and the router then still
+  stops on the same pin. The ECO sign-off configurations
   (`signoff/umq_slice_eco.toml`, `signoff/umq_top_eco.toml`, with
-  `make signoff-eco`) exist, but no ECO stage has yet routed to zero
-  violations and no ECO revision has been signed off.
+  `make signoff-eco`) exist, but no ECO revision has been signed off.
 - Mutant survivors at the slice (`any_pick`, `other_pick`, `fifo_tag`, the
   search queue's `full`) change nothing that a legal stimulus shows at the
   ports (`runs/c03_closure.rst`), and the top's three survivors of c01
