@@ -14,7 +14,8 @@ checkout of commit b00f67c) at eight flow threads, from 19:39 to 21:16
    fail drop/VSS: 3.3346 % (at most 2), 23.3 mV at u_slice1 (270.723, 217.863) [open: tool: ...]
 
 The ``lock`` check read no locked limits in the run's folder, which lies
-outside the project checkout; CI runs it in the checkout. The slice is the
+outside the project checkout; ``signoff run --only lock`` in the checkout at
+5f6add5 passed at both levels (2 of 2 items each). The slice is the
 same as in run c06 (the slice's inputs did not change, and every figure
 repeated); the top differs by the long-wire repeaters of b00f67c.
 

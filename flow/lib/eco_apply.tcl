@@ -599,6 +599,10 @@ dict for {name flag} $::touched {
 }
 utl::info FLW 987 "$rerouted nets to route again"
 global_route -end_incremental
+# the incremental global route leaves many of the nets to route without guides (run c06's
+# slice under ECO B: 607 of 896), and the router then leaves them without wires, so a full
+# global route writes guides for every net; it moves no wire
+global_route -congestion_iterations 30
 
 # the netlist is final here, and its proof need not wait for the router
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/6_final_logic.v
@@ -611,11 +615,10 @@ proc route {} {
   detailed_route {*}$arguments
 }
 
-# a pin that lost every access point stops the router with DRT-1231, which names the pin
-# in the log (run c06's slice under ECO A: an untouched flop's scan enable pin, on the
-# scan enable net that the new flops join and that is routed again whole); the signal
-# nets with wires over that pin's cell go too, and the router runs again, at most four
-# times
+# a pin without an access point stops the router with DRT-1231, which names the pin in
+# the log (run c06's slice under ECO A and under ECO B: the scan enable pin of an untouched
+# flop whose net keeps its wires, with no new cell within 2 um); the signal nets with wires
+# over that pin's cell go too, and the router runs again, at most four times
 proc blocked_pin {} {
   set stream [open $::env(LOG_DIR)/6_eco.log]
   set text [read $stream]

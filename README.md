@@ -131,13 +131,19 @@ Open:
   with the base netlist, apply the new logic to the routed database and
   route the changed nets and the nets that cross the new cells. On c06's
   slice, ECO A added 99 cells and removed 6, and ECO B added 105 and removed
-  69 (of 300). Neither routes: the router stops with DRT-1231 on the scan
-  enable pin of an untouched flop (`rejected_odd[8]_reg/SE` under both
-  ECOs, with no new cell within 2 um of it), and after the retries the
-  incremental global route had left 607 of ECO B's 896 nets to route without
-  guides, which ended as 659 nets without wires and 693 router violations. A
-  full global route gives every such net a guide, and the router then still
-  stops on the same pin. The ECO sign-off configurations
+  69 (of 300). Neither routes yet. The router stops with DRT-1231 on the
+  scan enable pin of an untouched flop whose net keeps its wires
+  (`rejected_odd[8]_reg/SE` under both ECOs, with no new cell within 2 um
+  of it; under ECO A first `resp_header[64]_reg/SE`); the stage then routes
+  the nets over that cell again and retries. The incremental global route
+  had left 607 of ECO B's 896 nets to route without guides, which ended
+  without wires; the stage now runs a full global route after it, which
+  gives every net a guide. With that, the router's passes on ECO B read
+  6,960, 2,904, 2,826 and 2,735 violations (ECO A: 4,464 at the end) in the
+  four passes that the stage allows (`ECO_ROUTE_ITERATIONS=3`), and the nets taken up by
+  the retry (52 under ECO B, 86 under ECO A) were left without wires, so the
+  stage stops (FLW-0994). The base route needed five passes to reach 0.
+  The ECO sign-off configurations
   (`signoff/umq_slice_eco.toml`, `signoff/umq_top_eco.toml`, with
   `make signoff-eco`) exist, but no ECO revision has been signed off.
 - Mutant survivors at the slice (`any_pick`, `other_pick`, `fifo_tag`, the
