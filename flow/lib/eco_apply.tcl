@@ -643,6 +643,9 @@ while {[catch route message]} {
   if {$inst eq "NULL"} { utl::error FLW 995 "eco $stem: no instance $inst_name for the blocked pin" }
   set around [crossing_nets $block [dict create [$inst getName] 1] 270]
   foreach net $around { odb::dbWire_destroy [$net getWire] }
+  # without a new global route the router leaves these nets without wires (c06's slice
+  # under ECO B: 52 nets)
+  global_route -congestion_iterations 30
   utl::info FLW 989 "[llength $around] nets with wires over [$inst getName] to route again"
 }
 
