@@ -141,8 +141,12 @@ Open:
   gives every net a guide. With that, the router's passes on ECO B read
   6,960, 2,904, 2,826 and 2,735 violations (ECO A: 4,464 at the end) in the
   four passes that the stage allows (`ECO_ROUTE_ITERATIONS=3`), and the nets taken up by
-  the retry (52 under ECO B, 86 under ECO A) were left without wires, so the
-  stage stops (FLW-0994). The base route needed five passes to reach 0.
+  the retry (52 under ECO B, 86 under ECO A) were left without wires. With a
+  global route after the retry as well, ECO B ended with every net routed
+  but 2,737 router violations, which stayed between 2,734 and 2,737 from the
+  fourth to the eleventh pass (`ECO_ROUTE_ITERATIONS=10`, fourteen threads),
+  setup +1.2 ps and hold -23.5 ps in the stage's own report; those
+  violations were not read. The base route needed five passes to reach 0.
   The ECO sign-off configurations
   (`signoff/umq_slice_eco.toml`, `signoff/umq_top_eco.toml`, with
   `make signoff-eco`) exist, but no ECO revision has been signed off.
