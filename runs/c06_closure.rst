@@ -125,6 +125,10 @@ hold buffer, a BUFx2, drives the long wire to the macro pin (56 ps at SS).
 It was judged at global route only and not adopted, since c06 passed; the
 patch is not in the flow.
 
+.. image:: s14_slice_grt.png
+
+The slice of run s14 after global route.
+
 .. image:: c06_top_final.png
 
 The routed top of run c06.

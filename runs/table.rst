@@ -50,3 +50,4 @@ the stage did not produce the figure.
    "t12", "umq_top", "GDS on c06's slice, long-wire repeaters (b00f67c): flat timing passed", "-", "-", "+0.012 (flow)", "0", "0.000 (flow)", "0", "0", ":doc:`c06_closure`"
    "c07", "umq_slice", "make signoff from an empty build folder, b00f67c: SIGNOFF PASS", "35,385", "4,716.6", "+0.010", "0", "+0.001", "0", "0", ":doc:`c07_closure`"
    "c07", "umq_top", "make signoff, b00f67c: SIGNOFF OPEN (ir, tool only); every own check passed", "13,026", "1,714.4", "+0.008", "0", "+0.008", "0", "0", ":doc:`c07_closure`"
+   "e01", "umq_slice", "ECO B on c06's routed slice (d4aa5ab): 105 cells added, 69 removed; routing stalled", "-", "-", "+0.001 (flow)", "-", "-0.024 (flow)", "-", "2,737 (router)", ":doc:`e01_eco_route`"

@@ -146,7 +146,8 @@ Open:
   but 2,737 router violations, which stayed between 2,734 and 2,737 from the
   fourth to the eleventh pass (`ECO_ROUTE_ITERATIONS=10`, fourteen threads),
   setup +1.2 ps and hold -23.5 ps in the stage's own report; those
-  violations were not read. The base route needed five passes to reach 0.
+  violations were not read (`runs/e01_eco_route.rst`). The base route
+  needed five passes to reach 0.
   The ECO sign-off configurations
   (`signoff/umq_slice_eco.toml`, `signoff/umq_top_eco.toml`, with
   `make signoff-eco`) exist, but no ECO revision has been signed off.
