@@ -582,6 +582,14 @@ cycle, because a search asks only while its slice is idle or the search in
 progress is at its compare. In ECO A they meet only when a refused search asks
 again, as described below, and the removal goes first.
 
+With the state set, a search row read yields to an update engine that is at
+its read or write step on the same kind of bitmap (source or tag) and that no
+removal holds back. The engine counts from its state alone, so it also counts
+in a cycle in which a match cancels its insert, and the port then stays
+unused for that cycle. This keeps the cancel, which is known late in the
+cycle, off the search grant, which steers the addresses and write data of the
+bitmap macros.
+
 The state is loaded at every edge from q, the number of full staging entries
 in the cycle before that edge. It is set when q is 3 or more, cleared when q
 is 0 or 1, and kept when q is 2. The staging entries are the four oldest

@@ -1,8 +1,7 @@
-diff --git a/rtl/umq_slice.sv b/rtl/umq_slice.sv
-index 83373f6..da03aee 100644
+diff -ruN a/rtl/umq_slice.sv b/rtl/umq_slice.sv
 --- a/rtl/umq_slice.sv
 +++ b/rtl/umq_slice.sv
-@@ -88,6 +88,7 @@ module umq_slice
+@@ -91,6 +91,7 @@
    // insert queue
    logic             allocate;
    logic [3:0]       insert_used;
@@ -10,7 +9,15 @@ index 83373f6..da03aee 100644
    logic [1:0]       offer;
    logic [1:0][2:0]       offer_entry;
    logic [1:0][INDEX_BITS-1:0] offer_index;
-@@ -245,6 +246,7 @@ module umq_slice
+@@ -187,6 +188,7 @@
+   wire [1:0][HALF-1:0] source_writeback;
+   wire [1:0][HALF-1:0] tag_writeback;
+   wire [1:0] update_request;
++  wire [1:0] update_step;
+   wire [1:0] update_source;
+   wire [1:0] update_tag;
+   wire [1:0] update_write;
+@@ -248,6 +250,7 @@
      .tail             (tail),
      .allocate         (allocate),
      .used             (insert_used),
@@ -18,7 +25,7 @@ index 83373f6..da03aee 100644
      .offer            (offer),
      .offer_entry      (offer_entry),
      .offer_index      (offer_index),
-@@ -406,7 +408,10 @@ module umq_slice
+@@ -409,7 +412,10 @@
    );
  
    umq_slice_bitmap_arbiter u_arbiter (
@@ -29,8 +36,23 @@ index 83373f6..da03aee 100644
      .search_request  (search_request),
      .search_source   (search_source),
      .search_tag      (search_tag),
-diff --git a/rtl/umq_slice_bitmap_arbiter.sv b/rtl/umq_slice_bitmap_arbiter.sv
-index 9157016..ed4da46 100644
+@@ -417,6 +423,7 @@
+     .removal_source  (removal_source),
+     .removal_tag     (removal_tag),
+     .update_request  (update_request),
++    .update_step     (update_step),
+     .update_source   (update_source),
+     .update_tag      (update_tag),
+     .search_grant    (search_grant),
+@@ -501,6 +508,7 @@
+       .insert_done           (done[h]),
+       .done_entry            (done_entry[h]),
+       .request               (update_request[h]),
++      .step                  (update_step[h]),
+       .request_source        (update_source[h]),
+       .request_tag           (update_tag[h]),
+       .request_write         (update_write[h]),
+diff -ruN a/rtl/umq_slice_bitmap_arbiter.sv b/rtl/umq_slice_bitmap_arbiter.sv
 --- a/rtl/umq_slice_bitmap_arbiter.sv
 +++ b/rtl/umq_slice_bitmap_arbiter.sv
 @@ -1,5 +1,8 @@
@@ -42,7 +64,15 @@ index 9157016..ed4da46 100644
  
    input  logic       search_request,
    input  logic       search_source,
-@@ -18,17 +21,33 @@ module umq_slice_bitmap_arbiter (
+@@ -10,6 +13,7 @@
+   input  logic       removal_tag,
+ 
+   input  logic [1:0] update_request,
++  input  logic [1:0] update_step,
+   input  logic [1:0] update_source,
+   input  logic [1:0] update_tag,
+ 
+@@ -18,17 +22,40 @@
    output logic [1:0] update_grant
  );
  
@@ -51,6 +81,7 @@ index 9157016..ed4da46 100644
 -    search_grant = search_request & ~clearing;
 +  logic       insert_priority;
 +  logic [1:0] update_open;
++  logic [1:0] step_open;
 +  logic [1:0] search_removal;
 +  logic [1:0] search_update;
 +
@@ -62,6 +93,10 @@ index 9157016..ed4da46 100644
  
 +  // ranks: removals, then searches and the update engines in the order insert_priority picks
 +  // a search meets a removal only when it asks again in a resolve cycle after a refusal
++  // with the state set, a search yields to an engine at its read or write step, taken from
++  // the engine's state alone: a match can cancel the engine's insert late in the cycle, and
++  // that cancel stays off the search grant, which steers the bitmap addresses and write data;
++  // the port then stays unused for that one cycle
 +  always_comb begin
      for (int h = 0; h < 2; h++) begin
 -      removal_grant[h] = removal_request[h] & ~clearing
@@ -69,12 +104,14 @@ index 9157016..ed4da46 100644
 +      removal_grant[h]  = removal_request[h] & ~clearing;
 +      update_open[h]    = update_request[h] & ~clearing
 +                        & ~(removal_grant[h] & ((removal_source & update_source[h]) | (removal_tag & update_tag[h])));
++      step_open[h]      = update_step[h]
++                        & ~(removal_grant[h] & ((removal_source & update_source[h]) | (removal_tag & update_tag[h])));
 +      search_removal[h] = removal_grant[h] & ((search_source & removal_source) | (search_tag & removal_tag));
 +      search_update[h]  = (search_source & update_source[h]) | (search_tag & update_tag[h]);
 +    end
 +
 +    search_grant = search_request & ~clearing & ~|search_removal
-+                 & ~(insert_priority & |(update_open & search_update));
++                 & ~(insert_priority & |(step_open & search_update));
  
 -      update_grant[h] = update_request[h] & ~clearing
 -                      & ~(search_grant & ((search_source & update_source[h]) | (search_tag & update_tag[h])))
@@ -84,11 +121,10 @@ index 9157016..ed4da46 100644
      end
    end
  
-diff --git a/rtl/umq_slice_insert_queue.sv b/rtl/umq_slice_insert_queue.sv
-index c09a3d2..2de0c99 100644
+diff -ruN a/rtl/umq_slice_insert_queue.sv b/rtl/umq_slice_insert_queue.sv
 --- a/rtl/umq_slice_insert_queue.sv
 +++ b/rtl/umq_slice_insert_queue.sv
-@@ -17,6 +17,7 @@ module umq_slice_insert_queue
+@@ -17,6 +17,7 @@
    input  logic [SLOT_BITS-1:0]      tail,
    output logic                   allocate,
    output logic [3:0]             used,
@@ -96,7 +132,7 @@ index c09a3d2..2de0c99 100644
  
    output logic [1:0]             offer,
    output logic [1:0][2:0]             offer_entry,
-@@ -143,6 +144,9 @@ module umq_slice_insert_queue
+@@ -143,6 +144,9 @@
    end
  
    assign retire = allocated[oldest] & ~bitmap_pending[oldest] & ~pool_pending[oldest];
@@ -106,11 +142,10 @@ index c09a3d2..2de0c99 100644
    assign cancel = release_slot ? hit : '0;
  
    // update engine offers; an entry cancelled in this cycle is not offered
-diff --git a/rtl/umq_slice_search.sv b/rtl/umq_slice_search.sv
-index 332cb52..9da705c 100644
+diff -ruN a/rtl/umq_slice_search.sv b/rtl/umq_slice_search.sv
 --- a/rtl/umq_slice_search.sv
 +++ b/rtl/umq_slice_search.sv
-@@ -105,6 +105,7 @@ module umq_slice_search
+@@ -105,6 +105,7 @@
    logic              use_bypass;
    header_t           bypass_header;
    logic              next_loading;
@@ -118,7 +153,7 @@ index 332cb52..9da705c 100644
    logic              result_wait;
  
    logic              decision_match;
-@@ -127,8 +128,10 @@ module umq_slice_search
+@@ -127,8 +128,10 @@
    assign slot_load       = (state == SEARCH_FIND) | ((state == SEARCH_RESOLVE) & ~final_candidate);
    assign pool_step       = (state == SEARCH_POOL) & ~result_wait;
  
@@ -131,7 +166,7 @@ index 332cb52..9da705c 100644
    assign search_source  = ~issue_any_source;
    assign search_tag     = ~issue_any_tag;
  
-@@ -207,6 +210,7 @@ module umq_slice_search
+@@ -207,6 +210,7 @@
      if (!reset_n) begin
        state        <= SEARCH_IDLE;
        next_loading <= 1'b0;
@@ -139,7 +174,7 @@ index 332cb52..9da705c 100644
        result_wait  <= 1'b0;
      end else begin
        case (state)
-@@ -217,9 +221,11 @@ module umq_slice_search
+@@ -217,9 +221,11 @@
          SEARCH_COMPARE: state <= SEARCH_RESOLVE;
          default:        if (!final_candidate) state <= SEARCH_POOL;
                          else if (next_loading) state <= SEARCH_FIND;
@@ -151,9 +186,28 @@ index 332cb52..9da705c 100644
        result_wait <= offer & ~accept;
      end
    end
+diff -ruN a/rtl/umq_slice_update_engine.sv b/rtl/umq_slice_update_engine.sv
+--- a/rtl/umq_slice_update_engine.sv
++++ b/rtl/umq_slice_update_engine.sv
+@@ -28,6 +28,7 @@
+   output logic [2:0]             done_entry,
+ 
+   output logic                   request,
++  output logic                   step,
+   output logic                   request_source,
+   output logic                   request_tag,
+   output logic                   request_write,
+@@ -88,6 +89,7 @@
+ 
+   // request
+   assign request        = (state == ENGINE_READ || state == ENGINE_WRITE) & ~cancelled;
++  assign step           = (state == ENGINE_READ || state == ENGINE_WRITE);
+   assign request_source = op_source;
+   assign request_tag    = op_tag;
+   assign request_write  = (state == ENGINE_WRITE);
 diff -ruN a/tb/umq_model_pkg.sv b/tb/umq_model_pkg.sv
---- a/tb/umq_model_pkg.sv	2026-12-21 18:26:36.487801733 +0000
-+++ b/tb/umq_model_pkg.sv	2026-12-21 18:26:36.493612866 +0000
+--- a/tb/umq_model_pkg.sv
++++ b/tb/umq_model_pkg.sv
 @@ -5,6 +5,7 @@
    localparam int UNKNOWN = 4;
    localparam int IDLE_LATENCY = 9;
@@ -260,8 +314,8 @@ diff -ruN a/tb/umq_model_pkg.sv b/tb/umq_model_pkg.sv
          bound = IDLE_LATENCY + 3 * extra + 4 * int'(record.ahead) + 3 * int'(record.extra_ahead) +
                  3 * $countones(record.others);
 diff -ruN a/tb/umq_slice_tb.sv b/tb/umq_slice_tb.sv
---- a/tb/umq_slice_tb.sv	2026-12-21 18:26:36.487896514 +0000
-+++ b/tb/umq_slice_tb.sv	2026-12-21 18:26:36.493710601 +0000
+--- a/tb/umq_slice_tb.sv
++++ b/tb/umq_slice_tb.sv
 @@ -158,6 +158,13 @@
    int last_activity = 0;
    int last_insert = -100;
@@ -309,7 +363,7 @@ diff -ruN a/tb/umq_slice_tb.sv b/tb/umq_slice_tb.sv
          last_activity = cycle;
          last_insert = cycle;
        end
-@@ -860,6 +877,116 @@
+@@ -925,6 +942,116 @@
        fail("case pm1: Y not matched exactly once by S3 and the later search");
    endtask
  
@@ -426,7 +480,7 @@ diff -ruN a/tb/umq_slice_tb.sv b/tb/umq_slice_tb.sv
    initial begin
      #(period_ns * WATCHDOG_EDGES);
      fail("watchdog");
-@@ -903,10 +1030,16 @@
+@@ -970,10 +1097,16 @@
      flush_phase();
      pm1_phase();
      check_rest();
@@ -444,8 +498,8 @@ diff -ruN a/tb/umq_slice_tb.sv b/tb/umq_slice_tb.sv
        $display("BENCH PASS");
      else
 diff -ruN a/tb/umq_tb.sv b/tb/umq_tb.sv
---- a/tb/umq_tb.sv	2026-12-21 18:26:36.487965931 +0000
-+++ b/tb/umq_tb.sv	2026-12-21 18:26:36.493784787 +0000
+--- a/tb/umq_tb.sv
++++ b/tb/umq_tb.sv
 @@ -104,6 +104,8 @@
  
    umq_model model = new();
@@ -587,7 +641,7 @@ diff -ruN a/tb/umq_tb.sv b/tb/umq_tb.sv
    endtask
  
    // colliding pairs in chosen subtrees of the find-first trees, first at or after the ring head
-@@ -1933,6 +2051,8 @@
+@@ -2011,6 +2129,8 @@
      model.timing_checks = 0;
      $display("latency checks: %0d timed, %0d exact (%0d of them no-match), largest latency %0d", model.timed_checks,
               model.exact_checks, model.exact_misses, model.latency_max);

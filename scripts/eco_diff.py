@@ -334,8 +334,16 @@ def pattern(identity):
     value = words[0]
     value |= (words[1] & words[2] & words[3]) << quarter
     value |= (words[4] | words[5] | words[6]) << (2 * quarter)
-    value |= (words[1] & words[4]) << (3 * quarter) if generator.random() < 0.5 else (words[2] | words[5]) << (3 * quarter)
+    # the last quarter holds the same value in every register, port and macro output, so that
+    # every compare of two of them holds there: random values almost never satisfy a wide compare,
+    # which made a net behind a header compare look like the NOR of two flops (run e03)
+    # an inverting register output takes the inverse, as it shows the same stored value
+    equal = EQUAL_WORD ^ (MASK >> (3 * quarter)) if identity.startswith('r:') and ':QN:' in identity else EQUAL_WORD
+    value |= equal << (3 * quarter)
     return value
+
+
+EQUAL_WORD = random.Random('equal').getrandbits(WIDTH // 4)
 
 
 def digest(*parts):
@@ -418,10 +426,15 @@ class Matcher:
         if value in self.net:
             return self.net[value]
         support = self.patched.support(bit)
+        # of the base nets with the same simulated function, the one whose support is nearest
+        best = None
         for found in self.function.get(self.patched.signature(bit), []):
-            if self.near(self.base.support(found), support):
-                return found
-        return None
+            found_support = self.base.support(found)
+            if self.near(found_support, support):
+                distance = bin(found_support ^ support).count('1')
+                if best is None or distance < best[0]:
+                    best = (distance, found)
+        return None if best is None else best[1]
 
     def same(self, bit, old_bit):
         if self.base.hash(old_bit) == self.patched.hash(bit):

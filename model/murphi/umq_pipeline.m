@@ -285,6 +285,7 @@ var
   cancelled: array [Half] of boolean;
   update_request: array [Half] of boolean;
   update_grant: array [Half] of boolean;
+  step_open: boolean;
   finishing: array [Half] of boolean;
   free: array [Half] of boolean;
   take_removal: array [Half] of boolean;
@@ -515,12 +516,15 @@ begin
   end;
 
   if ARBITRATION = 1 & insert_first then
-    -- removals, then the engines, then searches
+    -- removals, then the engines, then searches; a search yields to an engine at its read or
+    -- write step that no removal holds back, also when a match cancels its insert
     for h: Half do
       update_grant[h] := update_request[h]
                        & !((removal_source[h] & update_source[h]) | (removal_tag[h] & update_tag[h]));
-      if (search_source & (update_grant[h] & update_source[h] | removal_source[h]))
-         | (search_tag & (update_grant[h] & update_tag[h] | removal_tag[h])) then
+      step_open := (engine[h].state = ENGINE_READ | engine[h].state = ENGINE_WRITE)
+                 & !((removal_source[h] & engine[h].source) | (removal_tag[h] & engine[h].tag));
+      if (search_source & (step_open & engine[h].source | removal_source[h]))
+         | (search_tag & (step_open & engine[h].tag | removal_tag[h])) then
         search_grant := false;
       end;
     end;
