@@ -100,8 +100,9 @@ exist yet.
        13 cycles.
      - The base revision keeps search priority. The ECO A specification states
        the worst case, about 384 cycles, for the backpressure assessment.
-     - Not built yet. Planned: ``+test=credits`` on the ECO A revision with an
-       insert burst to one slice, printing the search delay
+     - ``+test=workload`` on the ECO A revision: 300 inserts at the link rate
+       to slice 0 with searches round robin, printing
+       ``burst_search_wait_cycles`` (376) and ``burst_link_stall_cycles`` (501)
    * - DR-9
      - serious
      - The context table and pool macros power up unknown, and the kit models
@@ -117,8 +118,9 @@ exist yet.
      - ECO B's control bit is read afresh at every candidate. A write during a
        walk gives an answer that neither setting allows.
      - Each search captures the bit when it enters the slice.
-     - Not built yet. Planned: ``+test=walk`` on the ECO B revision, changing
-       the bit during a walk
+     - slice bench case ``exclusion_write`` (ECO B and ECO A with ECO B:
+       searches taken before, at and after the bit changes, while others
+       are queued and walking)
    * - DR-11
      - minor
      - A search for an unknown context goes to no slice and has no path to the

@@ -1,7 +1,8 @@
 ECO_THREADS ?= 8
-# the router's passes after its first; on the base slice under ECO B a pass took about six
-# minutes at four threads, and the violations still fell at the fourth
-ECO_ROUTE_ITERATIONS ?= 8
+# the router's passes, as many as the base flow's router may take; routing every net again
+# under ECO A reached no violation at the tenth pass (run e02's probe, eight threads, six to
+# eight minutes a pass at first), and the router stops there
+ECO_ROUTE_ITERATIONS ?= 64
 
 # eco_orfs(level, revision): the flow of a level on the patched copy of a revision; the
 # top's ECO takes the views of the shipped revision's slice (A, then B)
@@ -41,8 +42,11 @@ endef
 
 # ECO A's substitutions carry the insert priority flop into most of the slice's port logic,
 # where the support test turns 77 new cells into about 2,800; matched by simulated function
-# alone, the result is proven by make eco-check-slice-a
-ECO_DIFF_ARGS_a_umq_slice = --loose
+# alone, the result is proven by make eco-check-slice-a. The new search grant would stay in
+# front of the base's removal selects of the bitmap write data, which in the patched design
+# no longer depend on it (run e03: -41.0 ps after the routed repair); the roots of those
+# selects, named in the routed base, take the patched design's own shallow logic
+ECO_DIFF_ARGS_a_umq_slice = --loose --rebuild _10168_ _13532_ _14196_ _14686_ _26423_ _15336_ _26582_ _10170_
 
 $(eval $(call eco_diff,umq_slice,a,$(SLICE)/1_2_yosys.v,$(SLICE)/6_final.v))
 $(eval $(call eco_diff,umq_slice,b,$(SLICE)/1_2_yosys.v,$(SLICE)/6_final.v))
@@ -54,13 +58,19 @@ $(eval $(call eco_diff,umq_top,b,$(TOP)/1_2_yosys.v,$(TOP)/6_final.v))
 ECO_APPLY = flow/lib/eco_apply.tcl
 
 define eco_apply
-$(call eco_results,$(1),$(2))/6_final.odb: $(3) $(basename $(3)).spef $(ECO_DIR)/$(2)/$(1)/edits.tcl $(ECO_APPLY) flow/lib/eco_guides.tcl scripts/spef_without.py
+# the stage writes the routed database (5_route); the routed repair and the final stage
+# are the base flow's
+$(call eco_results,$(1),$(2))/5_route.odb: $(3) $(basename $(3)).spef $(ECO_DIR)/$(2)/$(1)/edits.tcl $(ECO_APPLY) flow/lib/eco_guides.tcl scripts/spef_without.py $(ROUTE_REPAIR)
 	cp $(3) $(call eco_results,$(1),$(2))/6_0_base.odb
 	cp $(basename $(3)).sdc $(call eco_results,$(1),$(2))/6_0_base.sdc
 	$(call eco_orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/$(ECO_APPLY) RUN_LOG_NAME_STEM=6_eco \
 	  ECO_EDITS=$(CURDIR)/$(ECO_DIR)/$(2)/$(1)/edits.tcl ECO_NAME=eco_$(2) ECO_BUDGET=$(4) \
 	  ECO_BASE_SPEF=$(CURDIR)/$(basename $(3)).spef ECO_SCRIPTS=$(CURDIR)/scripts ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
-	@grep -E 'FLW-09(8[36]|9[0123])' $(ECO_DIR)/$(2)/$(1)/logs/asap7/$(1)/eco/6_eco.log
+	@grep -E 'FLW-09(8[36]|9[01239])' $(ECO_DIR)/$(2)/$(1)/logs/asap7/$(1)/eco/6_eco.log
+	$(call route_repair,$(call eco_orfs,$(1),$(2)),$(call eco_results,$(1),$(2)))
+
+$(call eco_results,$(1),$(2))/6_final.odb: $(call eco_results,$(1),$(2))/5_route.odb
+	$(call eco_orfs,$(1),$(2)) do-finish
 
 $(call eco_results,$(1),$(2))/6_final.gds: $(call eco_results,$(1),$(2))/6_final.odb
 	$(call eco_orfs,$(1),$(2)) do-gds
@@ -94,9 +104,11 @@ eco-frozen: eco-frozen-slice eco-frozen-top
 eco-frozen-slice: $(ECO_DIR)/ab/umq_slice/frozen.toml
 eco-frozen-top: $(ECO_DIR)/b/umq_top/frozen.toml
 $(ECO_DIR)/ab/umq_slice/frozen.toml: $(ECO_SLICE)/6_final.odb scripts/eco_frozen.py
-	python3 scripts/eco_frozen.py --start $(SLICE)/6_final.v --final $(ECO_SLICE)/6_final.v --out $@
+	python3 scripts/eco_frozen.py --start $(SLICE)/6_final.v --final $(ECO_SLICE)/6_final.v \
+	  --start-def $(SLICE)/6_final.def --final-def $(ECO_SLICE)/6_final.def --out $@
 $(ECO_DIR)/b/umq_top/frozen.toml: $(call eco_results,umq_top,b)/6_final.odb scripts/eco_frozen.py
-	python3 scripts/eco_frozen.py --start $(TOP)/6_final.v --final $(call eco_results,umq_top,b)/6_final.v --out $@
+	python3 scripts/eco_frozen.py --start $(TOP)/6_final.v --final $(call eco_results,umq_top,b)/6_final.v \
+	  --start-def $(TOP)/6_final.def --final-def $(call eco_results,umq_top,b)/6_final.def --out $@
 
 .PHONY: eco-slice-a eco-slice-b eco-slice-ab eco-top-b
 eco-slice-a: $(call eco_results,umq_slice,a)/6_final.gds

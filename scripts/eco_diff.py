@@ -777,6 +777,9 @@ def main():
     parser.add_argument('--names', required=True)
     parser.add_argument('--base-names')
     parser.add_argument('--loose', action='store_true', help='match by simulated function alone')
+    parser.add_argument('--rebuild', nargs='*', default=[],
+                        help='base nets (routed names) whose function stays but that take the shallowest '
+                             'logic of the patched netlist with that function')
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
 
@@ -811,6 +814,33 @@ def main():
     base.signatures = {}
     base.supports = {}
     match.refresh()
+    # a base net whose function the change keeps can still carry new logic in its cone that
+    # the patched design no longer has there (run e03: ECO A's search grant ahead of the
+    # removal select, which in the patched design no longer depends on it); such a net takes
+    # the shallowest patched net of its function instead
+    if args.rebuild:
+        patched_level = patched.levels()
+        by_name = {}
+        for bit in base.driver:
+            for name in match.db_names(bit) if match.present(bit) else []:
+                by_name.setdefault(name, bit)
+        for name in args.rebuild:
+            old = by_name.get(name)
+            if old is None or base.logic(old) is None:
+                raise SystemExit(f'eco_diff: no base net {name} driven by logic')
+            wanted = base.signature(old)
+            for done_old, done_new in substitutions:
+                if done_old == old:
+                    raise SystemExit(f'eco_diff: {name} is already substituted')
+            candidates = [bit for bit in patched.driver if patched.logic(bit) is not None
+                          and patched.signature(bit) == wanted]
+            if not candidates:
+                print(f'eco_diff: {name} keeps its logic, since no net of the patched netlist has its function')
+                continue
+            new = min(candidates, key=lambda bit: (patched_level.get(bit, 0), patched.label(bit)))
+            print(f'eco_diff: {name} takes the shallowest patched net of its function, '
+                  f'{patched.label(new)} at level {patched_level.get(new, 0)} of {len(candidates)}')
+            substitutions.append((old, new))
     endpoints = find_endpoints(base, patched, base_cells, match)
     forbidden = {old: base.fanout(old) for old, _ in substitutions}
 

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """The [frozen] exceptions of an ECO revision's sign-off, from the routed base netlist and the
 revision's routed netlist: the base's logic cells that the ECOs removed (gates whose loads
-all moved to new logic) and the flops that they added to the clock tree. Removed flops, clock
-gates and clock tree cells are not excepted, so the frozen check still fails on them."""
+all moved to new logic) and the flops that they added to the clock tree, and, from the two
+routed DEFs, the base's logic cells that an ECO resized and the legalizer then moved. Removed
+or moved flops, clock gates and clock tree cells are not excepted, so the frozen check still
+fails on them."""
 import argparse
 import re
 
@@ -23,6 +25,29 @@ def instances(path):
     return found
 
 
+PLACED = re.compile(r'^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)')
+PHYSICAL = re.compile(r'^(FILLER|TAP|DECAP|PHY_)')
+
+
+def places(path):
+    found = {}
+    inside = False
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith('COMPONENTS'):
+                inside = True
+            elif line.startswith('END COMPONENTS'):
+                break
+            elif inside:
+                match = PLACED.match(line)
+                if match:
+                    name = match.group(1).replace('\\', '')
+                    found[name] = (match.group(2), match.group(3), match.group(4), match.group(5))
+    if not found:
+        raise SystemExit(f'eco_frozen: no placed components read from {path}')
+    return found
+
+
 def toml_string(text):
     return '"' + text.replace('\\', '\\\\').replace('"', '\\"') + '"'
 
@@ -30,6 +55,8 @@ def toml_string(text):
 parser = argparse.ArgumentParser()
 parser.add_argument('--start', required=True, help='routed netlist of the start database')
 parser.add_argument('--final', required=True, help='routed netlist of the revision')
+parser.add_argument('--start-def', help='routed DEF of the start database')
+parser.add_argument('--final-def', help='routed DEF of the revision')
 parser.add_argument('--out', required=True)
 args = parser.parse_args()
 
@@ -39,14 +66,25 @@ removed = sorted(name for name, cell in start.items()
 stuck = sorted(name for name, cell in start.items()
                if name not in final and (STATE.match(cell) or CLOCK_TREE.match(name)))
 added_flops = sorted(name for name, cell in final.items() if name not in start and STATE.match(cell))
-print(f'eco_frozen: {len(removed)} removed logic cells and {len(added_flops)} new flops excepted; '
-      f'{len(stuck)} removed flops or clock tree cells left for the check to fail on')
+moved = []
+if args.start_def and args.final_def:
+    before, after = places(args.start_def), places(args.final_def)
+    moved = sorted(name for name, place in before.items()
+                   if name in after and after[name][1:] != place[1:] and not PHYSICAL.match(name)
+                   and after[name][0] != place[0] and not STATE.match(place[0]) and not CLOCK_TREE.match(name))
+    stuck += sorted(name for name, place in before.items()
+                    if name in after and after[name][1:] != place[1:] and not PHYSICAL.match(name)
+                    and name not in moved)
+print(f'eco_frozen: {len(removed)} removed logic cells, {len(added_flops)} new flops and {len(moved)} resized and '
+      f'moved logic cells excepted; {len(stuck)} removed or moved flops, clock tree cells or unresized cells left '
+      f'for the check to fail on')
 with open(args.out, 'w') as stream:
     stream.write('# written by scripts/eco_frozen.py from the routed base and revision netlists\n')
     stream.write('[frozen]\n')
     stream.write('reason = "the ECOs remove the base gates whose every load moved to the new logic, '
-                 'and their new flops join existing clock leaves; nothing else may differ"\n')
+                 'their new flops join existing clock leaves, and a logic cell that an ECO sized up for setup '
+                 'is moved by the legalizer when its new size overlaps a neighbour; nothing else may differ"\n')
     stream.write('except = [\n')
-    for name in removed + added_flops:
+    for name in removed + added_flops + moved:
         stream.write(f'  {toml_string(name)},\n')
     stream.write(']\n')

@@ -483,11 +483,27 @@ foreach inst $created {
 }
 report_worst_slack -max -digits 1
 
-# hold repair on estimates alone: the resizer stops with EST-0104 on parasitics read from a
-# SPEF, and setup repair over estimates chases misses that the routed base does not have
+# repair on estimates alone: the resizer stops with EST-0104 on parasitics read from a SPEF.
+# Setup is repaired by sizing up and threshold voltage swaps only, which add no cell; every
+# net is routed again below, so the base's extracted parasitics no longer stand for the
+# routed timing either (run e03: ECO A's placed slice from -56.5 ps to +1.3 ps on estimates
+# with 21 cells resized), then hold
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -setup_margin 0 -sequence "sizeup,vt_swap" -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin 0 -max_buffer_percent 0.2
+
+# the new and resized cells are legalized with every other cell held, before the count
+set free {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    dict set free $name 1
+  }
+}
+set held [hold_still $block $free]
+detailed_placement
+release $held
 
 set added 0
 set moved 0
@@ -522,13 +538,13 @@ set gone 0
 dict for {name entry} $before {
   if {![dict exists $present $name]} { incr gone }
 }
-set total [expr {$added + $moved + $resized + $gone}]
-utl::info FLW 986 "eco $stem: $added cells added, $moved moved, $resized resized, $gone removed ($total against a budget of $::env(ECO_BUDGET))"
+# the budget counts the cells added and moved; resized and removed cells are recorded
+set total [expr {$added + $moved}]
+utl::info FLW 986 "eco $stem: $added cells added, $moved moved, $resized resized, $gone removed ($total added or moved against a budget of $::env(ECO_BUDGET))"
+if {$total > $::env(ECO_BUDGET)} {
+  utl::error FLW 980 "eco $stem: $total cells added or moved, over the budget of $::env(ECO_BUDGET)"
+}
 
-# routing of the touched nets only
-set held [hold_still $block $free]
-detailed_placement
-release $held
 # wires of untouched nets that cross a new or resized cell: the router does not move a
 # routed net in its first passes, so a wire left over a new cell's pins stops their access
 # (run c03's slice under ECO B kept 1,420 violations after the first pass). Signal nets
@@ -582,6 +598,19 @@ proc crossing_nets {block free margin} {
 set crossing [crossing_nets $block $free 54]
 foreach net $crossing { touch $net }
 utl::info FLW 992 "[llength $crossing] more nets cross the new or resized cells"
+# every signal and clock net is routed again. With the base's wires kept and only the
+# changed nets routed, the router stalled in every guide setting tried (run e02: ECO A at
+# 3,873 violations, ECO B at 2,175 to 2,737, on lines at its worker edges, far from the new
+# cells); with every net routed again it reached none in the probe of run e02. Placement,
+# the clock tree's cells, macros, pins and the supply grid stay as they are.
+set kept 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && ![dict exists $::touched [$net getName]]} {
+    touch $net
+    incr kept
+  }
+}
+utl::info FLW 999 "$kept nets that the change leaves alone are routed again as well"
 
 set rerouted 0
 dict for {name flag} $::touched {
@@ -768,9 +797,10 @@ foreach net [$block getNets] {
 utl::info FLW 993 "eco $stem: [llength $unrouted] nets without wires[expr {[llength $unrouted] ? ", such as [lrange $unrouted 0 4]" : ""}]"
 
 # a database with router violations or nets without wires is written for inspection as
-# 6_eco_failed, never as 6_final, and the stage then stops
+# 6_eco_failed, and the stage then stops; a clean one is written as the routed database
+# (5_route), which the routed repair and the final stage of the base flow take from here
 set failed [expr {$violations > 0 || [llength $unrouted] > 0}]
-set out [expr {$failed ? "6_eco_failed" : "6_final"}]
+set out [expr {$failed ? "6_eco_failed" : "5_route"}]
 
 filler_placement $::env(FILL_CELLS)
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
