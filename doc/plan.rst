@@ -791,17 +791,29 @@ ECO stages and sign-off
 ``eco-top-b`` run ``flow/lib/eco_apply.tcl`` on the routed database before them.
 ``scripts/eco_diff.py`` compares the resynthesis of the patched RTL with the
 base netlist and writes the edits: the changed registers' fan-in cones as new
-cells, and the base gates left without loads, which the stage removes. The
-stage places each new cell at the mean of its placed neighbours and legalizes
-the new cells alone, with every other cell locked; new flops join the nearest
-leaf of their clock and the nearest scan chain. It repairs hold within 0.2% of
-the cells, counts what it added, moved, resized and removed against the
-budget, and routes again only the nets whose pins changed and the signal nets
-with a wire within a track of a new or resized cell: the router does not move
-a routed net in its first passes, and a wire left over a new cell's pins stops
-their access. ``make eco-check-*`` proves the stage's netlist equal to the
-patched resynthesis, and shows that the unchanged base netlist fails that
-proof.
+cells, and the base gates left without loads, which the stage removes. Nets
+are matched by their simulated function; a quarter of the patterns gives every
+register, port and macro output one shared value, so that a net behind a wide
+compare is not taken for a simpler net (run e03). Base nets whose function
+stays but whose cone would carry new logic that the patched design no longer
+has there can be named for the patched design's own shallowest logic of that
+function (``--rebuild``); ECO A names the roots of the removal selects of the
+bitmap write data, which would otherwise stay behind its new search grant.
+
+The stage places each new cell at the mean of its placed neighbours and
+legalizes the new cells alone, with every other cell locked; new flops join the
+nearest leaf of their clock and the nearest scan chain. On placement estimates
+it repairs setup by sizing and threshold voltage swaps only, and hold within
+0.2% of the cells, legalizes the new and resized cells, and counts what it
+added, moved, resized and removed; it stops when the cells added and moved
+exceed the budget. It then routes every signal and clock net again: with the
+base's wires kept and only the changed nets routed, the router stalled in
+every guide setting tried (runs e01 and e02). Placement, the clock tree's
+cells, macros, pins and the supply grid stay. The routed database then goes
+through the base flow's routed repair (threshold voltage swaps made in the
+routed DEF) and final stage. ``make eco-check-*`` proves the stage's netlist
+equal to the patched resynthesis, and shows that the unchanged base netlist
+fails that proof.
 
 The shipped revision is the base with ECO A and then ECO B, signed off by
 ``signoff/umq_slice_eco.toml`` and ``signoff/umq_top_eco.toml`` (``make
@@ -811,8 +823,9 @@ from the base's), take the resynthesis as ``files.synth``, and freeze the
 ports, the clock tree, the place of every base cell, the pins and the outline
 against the base's routed database. ``scripts/eco_frozen.py`` writes the
 exceptions from the two routed netlists: the base gates that the ECOs removed
-and the flops that they added to the clock tree. A removed flop, clock gate or
-clock tree cell is not excepted, so the check fails on it. The top's ECO and
+and the flops that they added to the clock tree, and from the two routed DEFs
+the logic cells that an ECO resized and the legalizer moved. A removed or moved
+flop, clock gate or clock tree cell is not excepted, so the check fails on it. The top's ECO and
 its sign-off read the views of the ECO slice (``make eco-slice-views``).
 
 Each ECO alone is proved equivalent to the base RTL with its patch applied

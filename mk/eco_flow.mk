@@ -29,10 +29,11 @@ $(eval $(call eco_synthesis,umq_top,b))
 eco_libs_umq_slice =
 eco_libs_umq_top = $(CURDIR)/$(ECO_SLICE)/umq_slice_slow.lib
 
-# eco_diff(level, revision, base netlist, routed base netlist, names of the base netlist's nets)
+# eco_diff(level, revision, base netlist, routed base netlist, names of the base netlist's
+# nets, revision whose synthesis is the patched netlist when it is not this one)
 define eco_diff
-$(ECO_DIR)/$(2)/$(1)/edits.tcl: $(3) $(4) $(5) $(call eco_results,$(1),$(2))/1_2_yosys.v scripts/eco_diff.py
-	python3 scripts/eco_diff.py --base $(3) --patched $(call eco_results,$(1),$(2))/1_2_yosys.v --routed $(4) \
+$(ECO_DIR)/$(2)/$(1)/edits.tcl: $(3) $(4) $(5) $(call eco_results,$(1),$(or $(6),$(2)))/1_2_yosys.v scripts/eco_diff.py
+	python3 scripts/eco_diff.py --base $(3) --patched $(call eco_results,$(1),$(or $(6),$(2)))/1_2_yosys.v --routed $(4) \
 	  $(if $(5),--base-names $(5)) $(ECO_DIFF_ARGS_$(2)_$(1)) \
 	  --liberty $$$$($(call eco_orfs,$(1),$(2)) print-LIB_FILES | sed -n 's/^LIB_FILES: //p') $(eco_libs_$(1)) \
 	  --prefix eco_$(2) --edits $$@.part --names $(ECO_DIR)/$(2)/$(1)/names.json | tee $(ECO_DIR)/$(2)/$(1)/diff.log
@@ -50,8 +51,12 @@ ECO_DIFF_ARGS_a_umq_slice = --loose --rebuild _10168_ _13532_ _14196_ _14686_ _2
 
 $(eval $(call eco_diff,umq_slice,a,$(SLICE)/1_2_yosys.v,$(SLICE)/6_final.v))
 $(eval $(call eco_diff,umq_slice,b,$(SLICE)/1_2_yosys.v,$(SLICE)/6_final.v))
-# B after A: A's patched netlist, under the names that A's database gives it
-$(eval $(call eco_diff,umq_slice,ab,$(call eco_results,umq_slice,a)/1_2_yosys.v,$(call eco_results,umq_slice,a)/6_final.v,$(ECO_DIR)/a/umq_slice/names.json))
+# B after A: ECO B's own edits against the base, made on A's database. Compared with A's
+# patched netlist instead, the comparison found 407 new cells (run e03), since most nets of
+# that netlist have no net in A's database. B's edits read no base net that A's edits
+# redrive or remove (run e03: none of 123), and make eco-check-slice-ab proves the result
+# against the synthesis with both patches
+$(eval $(call eco_diff,umq_slice,ab,$(SLICE)/1_2_yosys.v,$(SLICE)/6_final.v,,b))
 $(eval $(call eco_diff,umq_top,b,$(TOP)/1_2_yosys.v,$(TOP)/6_final.v))
 
 # eco_apply(level, revision, routed base database, budget)

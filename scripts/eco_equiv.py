@@ -142,7 +142,10 @@ def main():
                    if re.search(r'SEQ|fakeram|umq_slice', library)]
         script += [f'read_verilog {scratch}/gold.v {scratch}/gate.v',
                    'hierarchy -check', 'flatten', 'opt_clean',
-                   'miter -equiv -flatten -make_outputs -ignore_gold_x gold gate miter',
+                   # no -ignore_gold_x: with it, the proof without undefined values let the
+                   # routed base pass against ECO B's resynthesis on the decision register
+                   # (run e03), so a check of the change could not fail
+                   'miter -equiv -flatten -make_outputs gold gate miter',
                    'hierarchy -top miter', 'opt -fast', 'abc -g AND', 'opt_clean',
                    'sat -verify -prove trigger 0 -show-ports ' + ' '.join(holds) + ' miter']
         result = subprocess.run(['yosys', '-p', '; '.join(script)], capture_output=True, text=True)
