@@ -32,7 +32,8 @@ eco-reset-check: $(ECO_DIR)/ab/applied
 eco-slice-check:
 	@test -f $(ECO_SLICE)/6_final.odb || { echo "FAIL no database $(ECO_SLICE)/6_final.odb"; exit 1; }
 	$(call eco_orfs,umq_slice,ab) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
-	  CHECK_DB=$(CURDIR)/$(ECO_SLICE)/6_final.odb RUN_LOG_NAME_STEM=check_floorplan
+	  CHECK_DB=$(CURDIR)/$(ECO_SLICE)/6_final.odb CHECK_OUTLINE=$(CURDIR)/$(SLICE)/outline.txt \
+	  RUN_LOG_NAME_STEM=check_floorplan
 
 eco-top-check:
 	@test -f $(ECO_TOP)/6_final.odb || { echo "FAIL no database $(ECO_TOP)/6_final.odb"; exit 1; }

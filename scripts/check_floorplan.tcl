@@ -34,7 +34,8 @@ set free [expr {[microns [$core dx]] * [microns [$core dy]] - $macro_area}]
 
 # the target holds for the synthesized netlist with its scan flops, whose area the outline
 # step records; the placed figure, with the flow's buffers, is printed beside it
-set record $::env(RESULTS_DIR)/outline.txt
+# an ECO revision keeps the base's outline and reads the base's record (CHECK_OUTLINE)
+set record [expr {[info exists ::env(CHECK_OUTLINE)] ? $::env(CHECK_OUTLINE) : "$::env(RESULTS_DIR)/outline.txt"}]
 if {[file exists $record]} {
   set file [open $record]
   set netlist_area [lindex [read $file] 1]
@@ -212,8 +213,17 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} { incr above }
+  # a wire's shapes through the path iterator (a dbWire has no list of shapes; the first
+  # routed database that this check read, run e03's ECO slice, stopped here)
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $top_level} { incr above }
+    }
   }
 }
 check [expr {$above == 0}] "no signal wire above $top_layer ($above shapes)"
