@@ -198,12 +198,17 @@ Paths through an SRAM                 estimates: the SRAM views are typical only
                                       with a 10% derate
 Power                                 estimate: zero-delay activity, no glitch
                                       power, SRAM power from their Liberty
-ECO revision                          not routed: ECO A adds 99 cells and removes
-                                      6 within the budget, but its routing ends
-                                      with 3,873 router violations, and its new
-                                      logic misses setup by 214.7 ps before
-                                      routing (run e02), so no view of the ECO
-                                      revision exists and it is not signed off
+ECO revision                          built but not signed off (run e03): ECO A
+                                      and then ECO B route with no router
+                                      violation and pass the frozen, equivalence,
+                                      RTL, LVS and DRC checks; the slice misses
+                                      setup by 19.9 ps at SS (``scan_en`` to scan
+                                      enable pins after the full reroute), hold
+                                      by 3.6 ps at FF (between two new scan
+                                      flops), slew on 13 scan enable pins (up to
+                                      358 ps), and the top slew and capacitance on
+                                      one new driver (612 ps, 56 fF); the views
+                                      of this revision are not for use
 ====================================  ============================================
 
 Under ECO A an insert burst to one slice holds ``srch_ready`` low for 361 of

@@ -363,7 +363,7 @@ diff -ruN a/tb/umq_slice_tb.sv b/tb/umq_slice_tb.sv
          last_activity = cycle;
          last_insert = cycle;
        end
-@@ -925,6 +942,116 @@
+@@ -925,6 +942,110 @@
        fail("case pm1: Y not matched exactly once by S3 and the later search");
    endtask
  
@@ -377,7 +377,6 @@ diff -ruN a/tb/umq_slice_tb.sv b/tb/umq_slice_tb.sv
 +    int longest [5];
 +    int loaded;
 +    string line;
-+    string trace;
 +
 +    for (int k = 1; k <= 4; k++) begin
 +      longest[k] = 0;
@@ -386,7 +385,6 @@ diff -ruN a/tb/umq_slice_tb.sv b/tb/umq_slice_tb.sv
 +        target = make_header(contexts[2], 24'(random_word()), random_word());
 +        insert_one(target);
 +        idle(40);
-+        trace = "";
 +        for (int step = 0; step <= 12; step++) begin
 +          ins_valid = 1'b0;
 +          srch_valid = 1'b0;
@@ -402,8 +400,6 @@ diff -ruN a/tb/umq_slice_tb.sv b/tb/umq_slice_tb.sv
 +            offer_search(contexts[2], header_source(target), header_tag(target), 0, 0);
 +          end
 +          edges(1);
-+          if (d == 0)
-+            trace = {trace, $sformatf(" %0d/%0d", dut.u_arbiter.update_backlog, dut.u_arbiter.insert_priority)};
 +        end
 +        idle(0);
 +        drain();
@@ -415,8 +411,6 @@ diff -ruN a/tb/umq_slice_tb.sv b/tb/umq_slice_tb.sv
 +        if (k <= 2 && loaded != IDLE_LOAD_EDGES)
 +          fail($sformatf("case priority_levels: %0d inserts, search taken %0d edges after the first loaded after %0d edges, expected %0d",
 +                         k, d, loaded, IDLE_LOAD_EDGES));
-+        if (d == 0)
-+          $display("case priority_levels: %0d inserts, backlog/state after each edge (diagnostic):%s", k, trace);
 +      end
 +      $display("case priority_levels: %0d inserts, load edges for d = 0 to 6:%s", k, line);
 +    end
@@ -480,7 +474,7 @@ diff -ruN a/tb/umq_slice_tb.sv b/tb/umq_slice_tb.sv
    initial begin
      #(period_ns * WATCHDOG_EDGES);
      fail("watchdog");
-@@ -970,10 +1097,16 @@
+@@ -970,10 +1091,16 @@
      flush_phase();
      pm1_phase();
      check_rest();

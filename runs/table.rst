@@ -54,3 +54,8 @@ the stage did not produce the figure.
    "e02", "both", "base rebuilt from an empty build folder (base inputs of b00f67c): slice SIGNOFF PASS, top SIGNOFF OPEN (ir, tool only), own checks passed; figures as c07", "35,385 and 13,026", "4,716.6 and 1,714.4", "+0.010 and +0.008", "0", "+0.001 and +0.008", "0", "0", ":doc:`e02_eco_route`"
    "e02", "umq_slice", "ECO A on the rebuilt slice, kept wires with guides: 99 cells added, 6 removed; routing stalled", "-", "-", "-0.427 (flow, over shorts)", "-", "-0.020 (flow)", "-", "3,873 (router)", ":doc:`e02_eco_route`"
    "e02", "umq_slice", "ECO A, probe with every net routed again (not adopted): 0 router violations; setup missed on ten levels of new logic", "-", "-", "-0.436 (flow)", "-480.0 (flow)", "-0.014 (flow)", "-", "0 (router)", ":doc:`e02_eco_route`"
+   "e03", "umq_slice", "ECO A, RTL search rank from the engines' state, comparison with shared patterns, every net routed again: 64 cells added, 9 moved; setup missed on the removal selects", "-", "-", "-0.041 (flow)", "-", "-0.010 (flow)", "-", "0 (router)", ":doc:`e03_eco_closure`"
+   "e03", "umq_slice", "ECO A with the removal selects rebuilt: 73 cells added, 19 removed; sign-off timing probe", "-", "-", "+0.012", "0", "-0.013", "-", "0 (router)", ":doc:`e03_eco_closure`"
+   "e03", "umq_slice", "ECO B alone on the base: 96 cells added, 60 removed", "-", "-", "+0.012 (flow)", "-", "-0.014 (flow)", "-", "0 (router)", ":doc:`e03_eco_closure`"
+   "e03", "umq_slice", "ECO revision (A, then B): SIGNOFF FAIL (slack, electrical, parasitics, power, ir, mutants); 168 cells added, 79 removed", "35,474", "4,728.5", "-0.020", "-0.145", "-0.004", "-", "0", ":doc:`e03_eco_closure`"
+   "e03", "umq_top", "ECO revision (B): electrical, parasitics, power and ir failed; slack passed; 35 cells added, 20 removed", "-", "-", "pass", "-", "pass", "-", "-", ":doc:`e03_eco_closure`"

@@ -114,8 +114,8 @@ proc eco_net {ref} {
     [$tie findITerm [lindex $side 1]] connect $net
     return $net
   }
-  set net [$block findNet [lindex $names 0]]
-  if {$net eq "NULL"} { set net [odb::dbNet_create $block [lindex $names 0]] }
+  set net [$block findNet [db_name [lindex $names 0]]]
+  if {$net eq "NULL"} { set net [odb::dbNet_create $block [db_name [lindex $names 0]]] }
   return $net
 }
 
@@ -150,9 +150,17 @@ proc drive_like {inst old} {
   }
 }
 
+# a new name takes the database's form, which escapes the brackets of a name that is not a bus
+# bit: unescaped, the extraction wrote the new flops' pins under names that the sign-off's
+# readers did not find (run e03: u_search_queue.slot[0].stored_exclude_reg and
+# eco_b_cfg_control[2]_reg, with partial parasitics on their nets)
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 foreach cell $::eco_cells {
   lassign $cell name master pins
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
   set ::old_driver NULL
   foreach {pin ref} $pins { attach [$inst findITerm $pin] $ref }
   if {$::old_driver ne "NULL"} { drive_like $inst $::old_driver }
@@ -163,7 +171,7 @@ set new_flops {}
 foreach flop $::eco_flops {
   lassign $flop name master pins clock
   regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt
-  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_L] $name]
+  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_L] [db_name $name]]
   foreach {pin ref} $pins { attach [$inst findITerm $pin] $ref }
   lappend created $inst
   lappend new_flops [list $inst $clock]
@@ -435,6 +443,31 @@ foreach entry $new_flops {
   utl::info FLW 985 "[$flop getName]: clock leaf [$best getName], scan ahead of [$neighbour getName]"
 }
 
+# a new flop's scan input takes a buffer. Two new flops chained next to each other missed
+# hold on the link at sign-off (run e03: ECO B's exclude flops, -3.6 ps at FF), which the
+# hold repair on estimates did not see; a shift path has nanoseconds of setup to spare
+set si_buffers 0
+foreach entry $new_flops {
+  set flop [lindex $entry 0]
+  set si [$flop findITerm SI]
+  set link [$si getNet]
+  if {$link eq "NULL"} continue
+  set name ${stem}_si_[incr si_buffers]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $link
+  [$buffer findITerm Y] connect $net
+  $si disconnect
+  $si connect $net
+  lassign [$flop getLocation] fx fy
+  $buffer setLocation $fx $fy
+  $buffer setPlacementStatus PLACED
+  lappend created $buffer
+  touch $link
+  touch $net
+}
+utl::info FLW 966 "eco $stem: $si_buffers buffers on the scan inputs of the new flops"
+
 # legalise the new cells only
 proc hold_still {block free} {
   set held {}
@@ -490,6 +523,11 @@ report_worst_slack -max -digits 1
 # with 21 cells resized), then hold
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
+# slew and capacitance of the new drivers first: run e03's ECO B at the top drove the new
+# control register's output to all four slices from an INVx1 (56 fF, 612 ps at sign-off);
+# on estimates repair_design found that miss and nothing else there, and nothing on the
+# ECO slice
+repair_design
 repair_timing -setup -setup_margin 0 -sequence "sizeup,vt_swap" -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin 0 -max_buffer_percent 0.2
 

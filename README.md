@@ -23,11 +23,13 @@ model of the slices; the project's own drop check passes), from run c07
 (`runs/c07_closure.rst`): one `make signoff` from an empty build folder on
 commit b00f67c, in which every own check passed, flat timing included. Run
 e02 rebuilt the base from an empty build folder with the same base inputs and
-got the same figures (`runs/e02_eco_route.rst`). **The ECO revision is not
-signed off: neither ECO routes, and ECO A misses setup by more than 200 ps
-on its new logic** (run e02), and release 1.0 is not made (see
-Closed and open). `make signoff` now covers both revisions, so it fails at the
-ECO stage until the ECO routing is solved.
+got the same figures (`runs/e02_eco_route.rst`). **The ECO revision is built but not
+signed off** (run e03, `runs/e03_eco_closure.rst`): ECO A and then ECO B on the
+base's routed slice, and ECO B on the base's routed top, route with no router
+violation within the cell budgets and pass the frozen, equivalence, RTL, LVS
+and DRC checks, but the sign-off fails at both levels on timing and electrical
+items, on parasitics that do not fit the new flops' names, and at the slice on
+mutants (see Closed and open). Release 1.0 is not made.
 
 ## Targets and results
 
@@ -130,36 +132,35 @@ Open:
   the centre columns of the slices' M6 pins, where it joins each slice's
   whole current; the project's solver with each slice's pin currents gives
   1.65% and 1.61% against the 2% share (`signoff/pending`, `tool:` rows).
-- The ECO revision does not route (`runs/e01_eco_route.rst`,
-  `runs/e02_eco_route.rst`). The ECO stages (`make eco-slice-a`,
-  `eco-slice-b`, `eco-slice-ab`, `eco-top-b`, with `make eco-check-*` proofs)
-  apply the patched synthesis to the routed base within budget (ECO A: 99
-  cells added, 6 removed; ECO B: 105 added, 69 removed; of 300), keep the
-  base's wires and route the changed nets and those crossing the new cells.
-  Run e02 found why earlier trials went wrong: the routed base keeps no guides
-  and no access points (its routed repair goes through a DEF), and
-  `pin_access` followed by the incremental global route's end takes every
-  wire off. With the changed nets guided by a global route of their own and
-  the kept nets guided by their own wires, the router still stalls: ECO A at
-  3,873 violations from the fifth pass to the ninth, 2,126 of them shorts
-  between a changed and a kept net, on lines at the router's worker edges
-  far from the new cells; ECO B in an earlier trial at 2,175 after four
-  passes. The router also stops once or twice with DRT-1231 on the scan
-  enable pins of two untouched flops (also with no change at all), which the
-  stage's retry gets past. The stage now stops on any router violation and
-  writes that database as `6_eco_failed.odb`; `make eco-slice-a` stopped
-  there on 3,873 violations in run e02. A probe that routed every net again reached 0 router
-  violations in seven passes but was not adopted, since it no longer reroutes
-  only the changed nets.
-- ECO A misses setup whatever the routing: its new logic puts ten levels in
-  front of a path to a source bitmap SRAM's write data, and the stage reads
-  -214.7 ps before routing (placement estimates, new cells in SLVT) and
-  -435.5 ps after the full route probe (`runs/e02_eco_route.rst`). The ECO A
-  netlist change has to be made shallower; that was not started. ECO sign-off (`make signoff-eco`, configurations
-  `signoff/umq_slice_eco.toml` and `signoff/umq_top_eco.toml`), the ECO top,
-  the ECO revision's own checks (`make eco-own-checks`) and its hand-off
-  (`make handoff-eco`) are written but have not run, since they need routed
-  ECO databases.
+- The ECO revision is not signed off (run e03, `runs/e03_eco_closure.rst`,
+  from commits 745c865 to 300925c; make targets `eco-slice-a`, `eco-slice-ab`,
+  `eco-top-b`, `signoff-slice-eco-only`, `signoff-top-eco-only`). The ECO stage
+  now routes every signal and clock net again (with the base's wires kept the
+  router stalled, runs e01 and e02), which the issue's request to route again
+  only the changed nets does not allow: that request stays open. The slice
+  (ECO A then B: 168 cells added, 0 moved, 79 removed, 86 resized against 600)
+  fails setup by 19.9 ps at SS from `scan_en` to scan enable pins and slew on
+  13 of those pins (up to 358 ps), both from the scan enable tree's rerouted
+  wires, and hold by 3.6 ps at FF between two new scan flops; the top (ECO B:
+  35 added, 20 removed, of 100) fails slew and capacitance on one new driver
+  (612 ps, 56 fF). At both levels the power, drop and parasitics checks fail
+  because the new flops were created with brackets that the database keeps
+  escaped, and the slice's mutants do not build, since the ECO A bench read
+  an internal of the slice. Since run e03 the stage escapes new names,
+  repairs slew and capacitance before routing and buffers the new flops'
+  scan inputs, and the bench no longer reads the internal; of these only the
+  bench change has run (the slice bench on both patches). The scan enable tree's slew after routing has no fix yet.
+- `make eco-own-checks` on run e03's ECO revision: reset check, floorplan
+  checks of both levels, scan flush, Vt mix (6.1% and 11.9%), clock report
+  and flat timing (+10.2 ps setup, +2.2 ps hold at FF) pass; the top's drop
+  check fails, as it reads the slice's sign-off power, which did not run.
+  `make handoff-eco` stopped for the missing top sign-off report at its first
+  run; it was run again after the top's sign-off (see run e03).
+- ECO A misses setup no more: its search rank now reads the update engines'
+  state instead of their request, the netlist comparison no longer takes nets
+  behind wide compares for simple ones, and the removal selects take the
+  patched design's own logic (`--rebuild`); ECO A alone routed reads +11.8 ps
+  of setup and -12.8 ps of hold at the sign-off's timing (probe).
 - Mutant survivors at the slice (`any_pick`, `other_pick`, `fifo_tag`, the
   search queue's `full`) change nothing that a legal stimulus shows at the
   ports (`runs/c03_closure.rst`), and the top's three survivors of c01
@@ -167,7 +168,9 @@ Open:
 - The assertion guard of seven slice modules is not merged: the sign-off's
   design check fails the `ifndef SYNTHESIS around one shared guard module.
 - An insert burst to one slice under ECO A holds `srch_ready` low for 361 of
-  573 cycles (Design review, E-2). Release 1.0 is not made.
+  573 cycles (Design review, E-2).
+- Release 1.0 is not made: `make signoff` from a clean checkout has not run
+  with the ECO stages as they now are.
 
 ## Tools
 
