@@ -176,12 +176,13 @@ removed, 86 resized; 25,862 nets routed again). Failed:
 - mutants: the bench does not build, since the ECO A slice bench read
   ``dut.u_arbiter`` for a diagnostic line.
 
-umq_top_eco: the run's items as listed in its log: slack, frozen, equiv,
-rtl, LVS, routing, bench, gatesim, coverage and the other items before them
-passed; electrical failed on one new driver (``eco_b_09125``, an INVx1 that
-drives the new control register bit to all four slices: 612.5 ps slew and
-56.3 fF at SS), and parasitics, power and ir on the new flop
-``eco_b_cfg_control\[2\]_reg``, as at the slice.
+umq_top_eco: SIGNOFF FAIL, 25 checks passed, among them slack (setup
++13.0 ps, hold +2.5 ps), frozen, equiv, rtl, LVS, DRC, routing, bench,
+gatesim, coverage, mutants and goals (``eco_cells`` 35). Failed: electrical
+on one new driver (``eco_b_09125``, an INVx1 that drives the new control
+register bit to all four slices: 612.5 ps slew and 56.3 fF at SS);
+parasitics, power and ir on the new flop ``eco_b_cfg_control\[2\]_reg``, as
+at the slice; and levels, since the slice's report says FAIL.
 
 .. image:: e03_slice_eco_ab.png
 
