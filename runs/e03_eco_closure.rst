@@ -203,20 +203,51 @@ record; both were mended (eee1f5a) and it then passed every item. The top's
 drop check failed, since it reads the slice's sign-off power, which did not
 run.
 
-Mended since, not yet run
--------------------------
+The mended ECO stage on ECO B after A
+-------------------------------------
+
+Mended after the sign-off runs above (ee122c0):
 
 - New instance and net names take the database's escaped form
   (``flow/lib/eco_apply.tcl``).
 - The stage runs ``repair_design`` on estimates before its setup repair. On
   the placed ECO top it found the three slew and capacitance misses of
-  ``eco_b_09125`` and its loads and nothing else (1 cell sized, 4 buffers); on
-  the placed ECO slice it found nothing.
+  ``eco_b_09125`` and its loads and nothing else (probe: 1 cell sized, 4
+  buffers); on the placed ECO slice it found nothing.
 - Each new flop's scan input takes a BUFx2.
 - The ECO A slice bench no longer reads an internal of the slice; the slice
   bench on the RTL with both patches passed (seed 1).
 
-Not mended: the scan enable tree's slew and setup after the full reroute
-(no estimate before routing shows it), and the hold on the pool SRAMs' write
-data, which moves with every full reroute (ECO A alone: -12.8 ps at sign-off;
-ECO B after A: no miss there).
+``make eco-slice-ab`` ran again with the mended stage on the same ECO A
+database (ECO A was not run again, ``make -o`` kept it: its stage is the same
+but for these changes, and its new flops have no brackets). 10 scan input
+buffers and 6 hold buffers: 102 cells added, 60 removed; the router went
+11,452, 1,607, 1,168, 20, 1, 1 and 0; setup -36.0 ps after routing and -8.9 ps
+after 29 threshold voltage swaps in the stage's session, again on ``scan_en``
+to scan enable pins.
+
+umq_slice_eco (second run): SIGNOFF FAIL, 26 checks passed. Parasitics, power
+(49.79 mW) and ir now pass, and hold is met (+0.2 ps at FF). ``eco_cells``
+175 (175 added, 0 moved; 79 removed, 87 resized; 25,908 nets routed again).
+Failed:
+
+- slack: setup -2.0 ps at SS, ``scan_en`` to ``age_even[8]_reg/SE``, six
+  endpoints, 5.1 ps in all.
+- electrical: slew 334.3 ps at ``_50186_/A1`` (at most 320 ps), one pin.
+- mutants: 24 of 30 caught (80%, at least 85%; 76.7% by the slice's own
+  bench alone). The survivors named in the log include ``any_pick`` and
+  ``other_pick`` of the insert queue, which survived on the base as well, and
+  a condition of the update engine's FIFO (``fifo_tag``). No test was added
+  for them yet.
+- record: ``runs/signoff.csv`` has no row for ``umq_slice_eco``; the rows that
+  the first run wrote were not kept (above), and this run was not given
+  ``--record``.
+
+Not mended: the scan enable tree after the full reroute. On placement
+estimates the scan enable pins of ``age_even[7]_reg`` and its neighbours read
+110 ps of slew and +63 ps of setup; after routing they read up to 358 ps and
+-19.9 ps in the first run, and -2.0 ps in the second. No estimate before
+routing shows it, and ``repair_design`` with a 20 ps slew margin on estimates
+does not touch that net. The hold on the pool SRAMs' write data moves with
+every full reroute (ECO A alone: -12.8 ps at sign-off; ECO B after A: met,
++0.2 ps in the second run).

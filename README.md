@@ -132,24 +132,21 @@ Open:
   the centre columns of the slices' M6 pins, where it joins each slice's
   whole current; the project's solver with each slice's pin currents gives
   1.65% and 1.61% against the 2% share (`signoff/pending`, `tool:` rows).
-- The ECO revision is not signed off (run e03, `runs/e03_eco_closure.rst`,
-  from commits 745c865 to 300925c; make targets `eco-slice-a`, `eco-slice-ab`,
-  `eco-top-b`, `signoff-slice-eco-only`, `signoff-top-eco-only`). The ECO stage
-  now routes every signal and clock net again (with the base's wires kept the
-  router stalled, runs e01 and e02), which the issue's request to route again
-  only the changed nets does not allow: that request stays open. The slice
-  (ECO A then B: 168 cells added, 0 moved, 79 removed, 86 resized against 600)
-  fails setup by 19.9 ps at SS from `scan_en` to scan enable pins and slew on
-  13 of those pins (up to 358 ps), both from the scan enable tree's rerouted
-  wires, and hold by 3.6 ps at FF between two new scan flops; the top (ECO B:
-  35 added, 20 removed, of 100) fails slew and capacitance on one new driver
-  (612 ps, 56 fF). At both levels the power, drop and parasitics checks fail
-  because the new flops were created with brackets that the database keeps
-  escaped, and the slice's mutants do not build, since the ECO A bench read
-  an internal of the slice. Since run e03 the stage escapes new names,
-  repairs slew and capacitance before routing and buffers the new flops'
-  scan inputs, and the bench no longer reads the internal; of these only the
-  bench change has run (the slice bench on both patches). The scan enable tree's slew after routing has no fix yet.
+- The ECO revision is not signed off (run e03, `runs/e03_eco_closure.rst`;
+  make targets `eco-slice-a`, `eco-slice-ab`, `eco-top-b`,
+  `signoff-slice-eco-only`, `signoff-top-eco-only`). The ECO stage routes every
+  signal and clock net again (with the base's wires kept the router stalled,
+  runs e01 and e02), which the issue's request to route again only the
+  changed nets does not allow: that request stays open. With the stage of
+  commit ee122c0 (ECO A's database from the stage of 745c865, which differs
+  only in the mends of ee122c0 that ECO A's flops do not need), the slice
+  (ECO A then B: 175 cells added, 0 moved, 79 removed, 87 resized, against
+  600) passes 26 checks, among them frozen, equiv, rtl, LVS, DRC, routing,
+  parasitics, power and ir, and hold (+0.2 ps at FF), and fails setup by
+  2.0 ps at SS on `scan_en` to six scan enable pins, slew at one pin
+  (334.3 ps against 320 ps), mutants (24 of 30, 80% against 85%) and record
+  (no recorded row yet). The scan enable tree's wires after the full reroute
+  are the open cause of the timing miss: no estimate before routing shows it.
 - `make eco-own-checks` on run e03's ECO revision: reset check, floorplan
   checks of both levels, scan flush, Vt mix (6.1% and 11.9%), clock report
   and flat timing (+10.2 ps setup, +2.2 ps hold at FF) pass; the top's drop
