@@ -201,14 +201,12 @@ Power                                 estimate: zero-delay activity, no glitch
 ECO revision                          built but not signed off (run e03): ECO A
                                       and then ECO B route with no router
                                       violation and pass the frozen, equivalence,
-                                      RTL, LVS and DRC checks; the slice misses
-                                      setup by 19.9 ps at SS (``scan_en`` to scan
-                                      enable pins after the full reroute), hold
-                                      by 3.6 ps at FF (between two new scan
-                                      flops), slew on 13 scan enable pins (up to
-                                      358 ps), and the top slew and capacitance on
-                                      one new driver (612 ps, 56 fF); the views
-                                      of this revision are not for use
+                                      RTL, LVS, DRC, parasitics and drop checks;
+                                      the slice misses setup by 2.0 ps at SS
+                                      (``scan_en`` to six scan enable pins after
+                                      the full reroute), slew at one pin
+                                      (334 ps) and the mutant score (80%); the
+                                      views of this revision are not for use
 ====================================  ============================================
 
 Under ECO A an insert burst to one slice holds ``srch_ready`` low for 361 of

@@ -24,11 +24,13 @@ ROW_TOLERANCE_NM = 5
 
 def load_config(path):
     config = tomllib.loads(Path(path).read_text())
-    merged = {}
+    merged = {"limits": {}}
+    # every included file adds its limits (the ECO top's second include, the frozen check's
+    # exceptions, has none and left the limits empty before)
     for include in [config.get("include")] if isinstance(config.get("include"), str) else config.get("include", []):
         for key, value in tomllib.loads(Path(include).read_text()).get("power", {}).items():
             merged[key] = value
-        merged["limits"] = tomllib.loads(Path(include).read_text()).get("limits", {})
+        merged["limits"].update(tomllib.loads(Path(include).read_text()).get("limits", {}))
     merged.update(config.get("power", {}))
     return merged
 
