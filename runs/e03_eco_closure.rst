@@ -251,3 +251,34 @@ routing shows it, and ``repair_design`` with a 20 ps slew margin on estimates
 does not touch that net. The hold on the pool SRAMs' write data moves with
 every full reroute (ECO A alone: -12.8 ps at sign-off; ECO B after A: met,
 +0.2 ps in the second run).
+
+``make eco-top-b eco-top-views eco-frozen-top`` ran again on those slice views
+with the mended stage: 2 scan input buffers, and ``repair_design`` sized one
+cell and put 4 buffers on the new control register's output (41 cells added,
+20 removed, of 100), no router violation, setup +16.9 ps and hold +2.9 ps in
+the stage's session.
+
+umq_top_eco (second run): SIGNOFF FAIL, 28 checks passed, among them slack
+(setup +13.7 ps, hold +7.5 ps), electrical, parasitics, power (216.5 mW for
+the whole block), frozen, equiv, rtl, LVS, DRC, mutants and goals
+(``eco_cells`` 41; 11,093 nets routed again). Failed: ir (VDD 3.06%, VSS
+3.33%, the base top's figures, from the command's model of the slices; now
+listed as ``tool:`` rows in ``signoff/pending``, after this run), levels
+(the slice's report says FAIL) and record (no row for ``umq_top_eco``).
+
+The own checks on the second ECO revision passed: reset check, floorplan
+checks of both levels, scan flush (four slice chains, 0 errors), Vt mix
+(slice 6.2%, top 11.9%), the clock report, flat timing (setup +10.5 ps at SS,
+hold +0.9 ps at FF) and, once its reading of the limits was mended
+(5df4fbf), the own drop check (VDD 1.65%, VSS 1.60%, limit 2%).
+
+.. image:: e03_slice_eco_ab2.png
+
+The ECO revision's slice after the mended stage; new cells of ECO A in violet.
+
+``make handoff-eco`` then wrote both levels of this ECO revision into
+``build/handoff/eco/``: GDS, LEF, Liberty and SPEF for SS, TT and FF,
+netlists with and without supplies, SDC for both modes, the sign-off's
+equivalence results (passed at both levels) and checksums. Each level's
+``equiv/result.txt`` states its run's verdict, FAIL; these views are not for
+use until the revision is signed off.

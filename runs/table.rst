@@ -60,3 +60,4 @@ the stage did not produce the figure.
    "e03", "umq_slice", "ECO revision (A, then B): SIGNOFF FAIL (slack, electrical, parasitics, power, ir, mutants); 168 cells added, 79 removed", "35,474", "4,728.5", "-0.020", "-0.145", "-0.004", "-", "0", ":doc:`e03_eco_closure`"
    "e03", "umq_top", "ECO revision (B): SIGNOFF FAIL (electrical, parasitics, power, ir, levels); 35 cells added, 20 removed", "-", "1,716.1", "+0.013", "0", "+0.002", "-", "0", ":doc:`e03_eco_closure`"
    "e03", "umq_slice", "ECO revision (A, then B) with the mended stage: SIGNOFF FAIL (slack, electrical, mutants, record); 175 cells added, 79 removed", "35,481", "4,729.0", "-0.002", "-0.005", "+0.000", "-", "0", ":doc:`e03_eco_closure`"
+   "e03", "umq_top", "ECO revision (B) with the mended stage: SIGNOFF FAIL (ir, tool; levels, from the slice; record); 41 cells added, 20 removed", "-", "1,716.9", "+0.014", "0", "+0.008", "-", "0", ":doc:`e03_eco_closure`"

@@ -24,12 +24,13 @@ model of the slices; the project's own drop check passes), from run c07
 commit b00f67c, in which every own check passed, flat timing included. Run
 e02 rebuilt the base from an empty build folder with the same base inputs and
 got the same figures (`runs/e02_eco_route.rst`). **The ECO revision is built but not
-signed off** (run e03, `runs/e03_eco_closure.rst`): ECO A and then ECO B on the
-base's routed slice, and ECO B on the base's routed top, route with no router
-violation within the cell budgets and pass the frozen, equivalence, RTL, LVS
-and DRC checks, but the sign-off fails at both levels on timing and electrical
-items, on parasitics that do not fit the new flops' names, and at the slice on
-mutants (see Closed and open). Release 1.0 is not made.
+signed off** (run e03, `runs/e03_eco_closure.rst`, stage of commit ee122c0):
+ECO A and then ECO B on the base's routed slice, and ECO B on the base's routed
+top, route with no router violation within the cell budgets. The top fails
+only on its two `tool:` drop rows (listed since), on levels, because the
+slice fails, and on its missing record row; the slice fails setup by 2.0 ps
+on the scan enable tree, slew at one pin, its mutant score (80%) and its
+missing record row (see Closed and open). Release 1.0 is not made.
 
 ## Targets and results
 
@@ -147,12 +148,17 @@ Open:
   (334.3 ps against 320 ps), mutants (24 of 30, 80% against 85%) and record
   (no recorded row yet). The scan enable tree's wires after the full reroute
   are the open cause of the timing miss: no estimate before routing shows it.
-- `make eco-own-checks` on run e03's ECO revision: reset check, floorplan
-  checks of both levels, scan flush, Vt mix (6.1% and 11.9%), clock report
-  and flat timing (+10.2 ps setup, +2.2 ps hold at FF) pass; the top's drop
-  check fails, as it reads the slice's sign-off power, which did not run.
-  `make handoff-eco` stopped for the missing top sign-off report at its first
-  run; it was run again after the top's sign-off (see run e03).
+  The top (ECO B: 41 cells added, 20 removed, against 100) passes 28 checks,
+  among them slack (+13.7 ps setup, +7.5 ps hold) and electrical, and fails
+  ir (the base top's `tool:` figures, now listed for the ECO top as well),
+  levels and record. Neither ECO configuration has a row in
+  `runs/signoff.csv` yet.
+- The project's own checks on run e03's second ECO revision pass: reset
+  check, floorplan checks of both levels, scan flush, Vt mix (6.2% and 11.9%),
+  clock report, flat timing (+10.5 ps setup, +0.9 ps hold at FF) and the own
+  drop check (VDD 1.65%, VSS 1.60%). `make handoff-eco` wrote every view of
+  both levels into `build/handoff/eco/` with the equivalence results (passed)
+  and the runs' verdict (FAIL).
 - ECO A misses setup no more: its search rank now reads the update engines'
   state instead of their request, the netlist comparison no longer takes nets
   behind wide compares for simple ones, and the removal selects take the
