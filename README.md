@@ -117,6 +117,24 @@ Closed by run c07 (`runs/c06_closure.rst`, `runs/c07_closure.rst`):
   than 250 um (b00f67c), and c07's flat session passes.
 - `runs/signoff.csv` holds c07's figures.
 
+Closed by run e03 (`runs/e03_eco_closure.rst`):
+- ECO A's new logic meets setup: its search rank now reads the update engines'
+  state instead of their request, the netlist comparison no longer takes nets
+  behind wide compares for simple ones, and the removal selects take the
+  patched design's own logic (`--rebuild`); ECO A alone routed reads +11.8 ps
+  of setup and -12.8 ps of hold at the sign-off's timing (probe).
+- The ECO stages route: every signal and clock net is routed again, with no
+  router violation at either level, within the budgets; `make
+  eco-check-slice-a` and `eco-check-slice-b` prove each ECO's netlist against
+  its patched synthesis and fail on the unchanged base, as they should (the
+  ECO B proof passed the base too before `-ignore_gold_x` was dropped).
+- The project's own checks on run e03's second ECO revision pass: reset
+  check, floorplan checks of both levels, scan flush, Vt mix (6.2% and 11.9%),
+  clock report, flat timing (+10.5 ps setup, +0.9 ps hold at FF) and the own
+  drop check (VDD 1.65%, VSS 1.60%). `make handoff-eco` wrote every view of
+  both levels into `build/handoff/eco/` with the equivalence results (passed)
+  and the runs' verdict (FAIL).
+
 Open:
 - The slice's hold is thin: +1.3 ps at FF on the pool SRAM write data. A
   global route probe (`runs/c06_closure.rst`, run s14) showed the clock tree
@@ -153,17 +171,6 @@ Open:
   ir (the base top's `tool:` figures, now listed for the ECO top as well),
   levels and record. Neither ECO configuration has a row in
   `runs/signoff.csv` yet.
-- The project's own checks on run e03's second ECO revision pass: reset
-  check, floorplan checks of both levels, scan flush, Vt mix (6.2% and 11.9%),
-  clock report, flat timing (+10.5 ps setup, +0.9 ps hold at FF) and the own
-  drop check (VDD 1.65%, VSS 1.60%). `make handoff-eco` wrote every view of
-  both levels into `build/handoff/eco/` with the equivalence results (passed)
-  and the runs' verdict (FAIL).
-- ECO A misses setup no more: its search rank now reads the update engines'
-  state instead of their request, the netlist comparison no longer takes nets
-  behind wide compares for simple ones, and the removal selects take the
-  patched design's own logic (`--rebuild`); ECO A alone routed reads +11.8 ps
-  of setup and -12.8 ps of hold at the sign-off's timing (probe).
 - Mutant survivors at the slice (`any_pick`, `other_pick`, `fifo_tag`, the
   search queue's `full`) change nothing that a legal stimulus shows at the
   ports (`runs/c03_closure.rst`), and the top's three survivors of c01
