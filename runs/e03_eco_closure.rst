@@ -282,3 +282,11 @@ netlists with and without supplies, SDC for both modes, the sign-off's
 equivalence results (passed at both levels) and checksums. Each level's
 ``equiv/result.txt`` states its run's verdict, FAIL; these views are not for
 use until the revision is signed off.
+
+``make eco-check-top-b`` passed on the ECO top's netlist (2,943 functions)
+and failed on the unchanged top, as it should. ``make eco-check-slice-ab``
+failed before its proof: four anonymous registers of the base
+(``_50651_``, ``_50652_`` and two more) carry other anonymous names in the
+synthesis with both patches (``_50752_``, ``_50753_``), and the name map of
+ECO B's edits, made from B's synthesis, does not cover them. The sign-off's
+``equiv``, which matches renamed registers itself, passed at both levels.

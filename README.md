@@ -170,7 +170,11 @@ Open:
   among them slack (+13.7 ps setup, +7.5 ps hold) and electrical, and fails
   ir (the base top's `tool:` figures, now listed for the ECO top as well),
   levels and record. Neither ECO configuration has a row in
-  `runs/signoff.csv` yet.
+  `runs/signoff.csv` yet. `make eco-check-top-b` passes (and fails on the
+  unchanged top); `make eco-check-slice-ab` fails before its proof, on four
+  anonymous registers that the synthesis with both patches names otherwise
+  than B's synthesis, whose name map ECO B's edits carry (the sign-off's
+  equiv passed at both levels).
 - Mutant survivors at the slice (`any_pick`, `other_pick`, `fifo_tag`, the
   search queue's `full`) change nothing that a legal stimulus shows at the
   ports (`runs/c03_closure.rst`), and the top's three survivors of c01
