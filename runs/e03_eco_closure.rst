@@ -248,7 +248,12 @@ estimates the scan enable pins of ``age_even[7]_reg`` and its neighbours read
 110 ps of slew and +63 ps of setup; after routing they read up to 358 ps and
 -19.9 ps in the first run, and -2.0 ps in the second. No estimate before
 routing shows it, and ``repair_design`` with a 20 ps slew margin on estimates
-does not touch that net. The hold on the pool SRAMs' write data moves with
+does not touch that net. Read with a small OpenROAD script (not committed),
+the net of that tree's last buffer (``scan_enable_0_137_net``, 25 pins) is
+141.1 um long in the second run's routed slice, 62.5 um of it on M2 and
+56.6 um on M3 and none on M6, against 78.0 um in the routed base, 40.4 um of
+it on M6: the full global route of the ECO stage put it on the low layers.
+The hold on the pool SRAMs' write data moves with
 every full reroute (ECO A alone: -12.8 ps at sign-off; ECO B after A: met,
 +0.2 ps in the second run).
 

@@ -165,7 +165,9 @@ Open:
   2.0 ps at SS on `scan_en` to six scan enable pins, slew at one pin
   (334.3 ps against 320 ps), mutants (24 of 30, 80% against 85%) and record
   (no recorded row yet). The scan enable tree's wires after the full reroute
-  are the open cause of the timing miss: no estimate before routing shows it.
+  are the open cause of the timing miss: no estimate before routing shows it,
+  and the stage's full global route put that tree's last net on M2 and M3
+  (141 um, none on M6) where the base has it at 78 um, half on M6.
   The top (ECO B: 41 cells added, 20 removed, against 100) passes 28 checks,
   among them slack (+13.7 ps setup, +7.5 ps hold) and electrical, and fails
   ir (the base top's `tool:` figures, now listed for the ECO top as well),
