@@ -118,7 +118,9 @@ $(ECO_DIR)/b/umq_top/frozen.toml: $(call eco_results,umq_top,b)/6_final.odb scri
 .PHONY: eco-slice-a eco-slice-b eco-slice-ab eco-top-b
 eco-slice-a: $(call eco_results,umq_slice,a)/6_final.gds
 eco-slice-b: $(call eco_results,umq_slice,b)/6_final.gds
-eco-slice-ab: $(call eco_results,umq_slice,ab)/6_final.gds
+# the shipped slice's edits are ECO B's own, so its synthesis with both patches, which its
+# proofs and sign-off read, is built here
+eco-slice-ab: $(call eco_results,umq_slice,ab)/6_final.gds $(call eco_results,umq_slice,ab)/1_2_yosys.v
 eco-top-b: $(call eco_results,umq_top,b)/6_final.gds
 
 # the ECO netlist against the patched synthesis, and the routed base against it as the
