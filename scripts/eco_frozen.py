@@ -69,12 +69,11 @@ added_flops = sorted(name for name, cell in final.items() if name not in start a
 moved = []
 if args.start_def and args.final_def:
     before, after = places(args.start_def), places(args.final_def)
-    moved = sorted(name for name, place in before.items()
-                   if name in after and after[name][1:] != place[1:] and not PHYSICAL.match(name)
-                   and after[name][0] != place[0] and not STATE.match(place[0]) and not CLOCK_TREE.match(name))
-    stuck += sorted(name for name, place in before.items()
-                    if name in after and after[name][1:] != place[1:] and not PHYSICAL.match(name)
-                    and name not in moved)
+    shifted = [name for name, place in before.items()
+               if name in after and after[name][1:] != place[1:] and not PHYSICAL.match(name)]
+    moved = sorted(name for name in shifted if after[name][0] != before[name][0]
+                   and not STATE.match(before[name][0]) and not CLOCK_TREE.match(name))
+    stuck += sorted(name for name in shifted if name not in moved)
 print(f'eco_frozen: {len(removed)} removed logic cells, {len(added_flops)} new flops and {len(moved)} resized and '
       f'moved logic cells excepted; {len(stuck)} removed or moved flops, clock tree cells or unresized cells left '
       f'for the check to fail on')

@@ -28,9 +28,9 @@ def load_config(path):
     # every included file adds its limits (the ECO top's second include, the frozen check's
     # exceptions, has none and left the limits empty before)
     for include in [config.get("include")] if isinstance(config.get("include"), str) else config.get("include", []):
-        for key, value in tomllib.loads(Path(include).read_text()).get("power", {}).items():
-            merged[key] = value
-        merged["limits"].update(tomllib.loads(Path(include).read_text()).get("limits", {}))
+        included = tomllib.loads(Path(include).read_text())
+        merged.update(included.get("power", {}))
+        merged["limits"].update(included.get("limits", {}))
     merged.update(config.get("power", {}))
     return merged
 

@@ -59,9 +59,17 @@ proc port_side_net {bterm} {
   return $net
 }
 
-# the database escapes the brackets of names that are not bus bits
+# the database escapes the brackets of names that are not bus bits, and a new name takes
+# that form: unescaped, the extraction wrote the new flops' pins under names that the sign-off's
+# readers did not find (run e03: u_search_queue.slot[0].stored_exclude_reg and
+# eco_b_cfg_control[2]_reg, with partial parasitics on their nets)
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# a name as the netlist gives it and in the database's form
 proc escaped {name} {
-  return [list $name [string map {[ \\[ ] \\]} $name]]
+  return [list $name [db_name $name]]
 }
 
 proc find_inst {name} {
@@ -148,14 +156,6 @@ proc drive_like {inst old} {
       }
     }
   }
-}
-
-# a new name takes the database's form, which escapes the brackets of a name that is not a bus
-# bit: unescaped, the extraction wrote the new flops' pins under names that the sign-off's
-# readers did not find (run e03: u_search_queue.slot[0].stored_exclude_reg and
-# eco_b_cfg_control[2]_reg, with partial parasitics on their nets)
-proc db_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
 }
 
 foreach cell $::eco_cells {
@@ -547,13 +547,11 @@ set added 0
 set moved 0
 set resized 0
 set present {}
-set free {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set present $name 1
   if {![dict exists $before $name]} {
     incr added
-    dict set free $name 1
     foreach iterm [$inst getITerms] { touch [$iterm getNet] }
     continue
   }
@@ -561,7 +559,6 @@ foreach inst [$block getInsts] {
   set changed 0
   if {$master ne [[$inst getMaster] getName]} {
     incr resized
-    dict set free $name 1
     set changed 1
   }
   if {[list $x $y] ne [$inst getLocation]} {
@@ -583,10 +580,8 @@ if {$total > $::env(ECO_BUDGET)} {
   utl::error FLW 980 "eco $stem: $total cells added or moved, over the budget of $::env(ECO_BUDGET)"
 }
 
-# wires of untouched nets that cross a new or resized cell: the router does not move a
-# routed net in its first passes, so a wire left over a new cell's pins stops their access
-# (run c03's slice under ECO B kept 1,420 violations after the first pass). Signal nets
-# with a wire shape within a track of such a cell are routed again; clock wires stay.
+# the signal nets not yet routed again that have a wire shape within MARGIN of a cell in
+# FREE; the router's retry below takes them up around a pin without an access point
 proc crossing_nets {block free margin} {
   set bucket 2000
   set boxes {}
@@ -633,9 +628,6 @@ proc crossing_nets {block free margin} {
   }
   return $found
 }
-set crossing [crossing_nets $block $free 54]
-foreach net $crossing { touch $net }
-utl::info FLW 992 "[llength $crossing] more nets cross the new or resized cells"
 # every signal and clock net is routed again. With the base's wires kept and only the
 # changed nets routed, the router stalled in every guide setting tried (run e02: ECO A at
 # 3,873 violations, ECO B at 2,175 to 2,737, on lines at its worker edges, far from the new
