@@ -155,8 +155,8 @@ Open:
   make targets `eco-slice-a`, `eco-slice-ab`, `eco-top-b`,
   `signoff-slice-eco-only`, `signoff-top-eco-only`). The ECO stage routes every
   signal and clock net again (with the base's wires kept the router stalled,
-  runs e01 and e02), which the issue's request to route again only the
-  changed nets does not allow: that request stays open. With the stage of
+  runs e01 and e02), which does not meet the ECO requirement to route again
+  only the nets whose pins changed: that requirement stays open. With the stage of
   commit ee122c0 (ECO A's database from the stage of 745c865, which differs
   only in the mends of ee122c0 that ECO A's flops do not need), the slice
   (ECO A then B: 175 cells added, 0 moved, 79 removed, 87 resized, against
