@@ -172,7 +172,9 @@ Open:
   among them slack (+13.7 ps setup, +7.5 ps hold) and electrical, and fails
   ir (the base top's `tool:` figures, now listed for the ECO top as well),
   levels and record. Neither ECO configuration has a row in
-  `runs/signoff.csv` yet. `make eco-check-top-b` passes (and fails on the
+  `runs/signoff.csv` yet. Each of these misses is a row of `signoff/pending`
+  with its figure and reason; whether each row's item name matches the
+  sign-off's item will show at the next full ECO sign-off. `make eco-check-top-b` passes (and fails on the
   unchanged top); `make eco-check-slice-ab` fails before its proof, on four
   anonymous registers that the synthesis with both patches names otherwise
   than B's synthesis, whose name map ECO B's edits carry (the sign-off's
