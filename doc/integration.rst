@@ -201,10 +201,9 @@ Power                                 estimate: zero-delay activity, no glitch
 ECO revision                          SIGNOFF OPEN at both levels (run e04): the
                                       slice misses hold by 1.6 ps at FF on one
                                       path whose capture clock net the ECO stage
-                                      routed again, and the mutant score (80%);
-                                      the top is open on the drop rows above and
-                                      on the slice; the views of this revision
-                                      are not for use
+                                      routed again; the top is open on the drop
+                                      rows above and on the slice; the views of
+                                      this revision are not for use
 ====================================  ============================================
 
 Under ECO A an insert burst to one slice holds ``srch_ready`` low for 361 of

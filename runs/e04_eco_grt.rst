@@ -58,9 +58,20 @@ eco-own-checks`` FAIL on flat timing only; every other own check passed).
 A's unchanged netlist, as it should; its register names come from a
 comparison of the base with the synthesis with both patches.
 
-Not run: the mutants with the slice cases ``queued_order`` and
-``queued_landing`` (e5e6bd1), which landed after this run; on the base they
-pass and catch the ``oldest[2]`` and ``hit[4]`` mutants in the slice bench.
+The run's mutants predate the slice cases ``queued_order`` and
+``queued_landing`` (e5e6bd1). The command's mutant check alone (``signoff run
+signoff/umq_slice_eco.toml --only mutants``), run afterwards on this run's ECO
+RTL with the bench of e5e6bd1, gives::
+
+   FAIL  mutants      2 of 3 items passed, 121 s
+         fail pending/all: nothing fails under the pending row umq_slice_eco:mutants:all: remove the row
+         note: all: 76.7% by the design's own bench alone, which is what binds at a release
+         note: control: 90.0% by the design's own bench alone, which is what binds at a release
+
+That is 26 of 30 over all modules (survivors ``any_pick``, ``fifo_tag``,
+``other_pick`` and the search queue's ``full``, as on the base) and 19 of 20
+in control logic (95%), both met with every bench; the pending row was removed.
+The release bars (own bench alone) are not met: 76.7% against 85%.
 
 .. image:: e04_slice_eco_ab.png
 

@@ -28,8 +28,10 @@ got the same figures (`runs/e02_eco_route.rst`). **The ECO revision is built and
 ECO B on the base's routed slice, and ECO B on the base's routed top, route
 with no router violation within the cell budgets. The slice's open items are
 hold (-1.6 ps at FF on one path whose capture clock net the stage routed
-again) and its mutant score (80%, before two new bench cases); the top's are
-its two `tool:` drop rows and levels, since the slice is open. Release 1.0 is not made.
+again); the top's are its two `tool:` drop rows and levels, since the slice
+is open. The slice's mutant score on the ECO revision with every bench is
+26 of 30 (86.7%), measured after run e04 with the bench cases that landed
+since. Release 1.0 is not made.
 
 ## Targets and results
 
@@ -151,8 +153,11 @@ Open:
   loss of run c03 as 29.6 ps; it was 19.6 ps. The setting stands; the
   comment is an input of the slice's stages and was left until the next
   rebuild.
-- The slice's mutant score by its own bench alone is 83.3%, against the 85%
-  that binds at a release (86.7% with every bench).
+- The slice's mutant score by its own bench alone is 83.3% on the base and
+  76.7% on the ECO revision, against the 85% that binds at the command's
+  release bars (`--release`, which counts no extra bench); with every bench
+  both are 86.7%. The release bars were not run: with the open items above
+  and below they cannot pass.
 - The top's static drop: the command gives VDD 3.07% and VSS 3.33% (c07) at
   the centre columns of the slices' M6 pins, where it joins each slice's
   whole current; the project's solver with each slice's pin currents gives
@@ -171,9 +176,10 @@ Open:
   `half[0].u_held.source_copy[65]_reg` to
   `half[0].u_engine.source_buffer[65]_reg`, whose capture clock net grew from
   98.3 um to 123.0 um when the stage routed it again (flat timing, an own
-  check, fails on the same path), and mutants, 24 of 30 (80%), measured
-  before the slice cases `queued_order` and `queued_landing` landed (26 of 30
-  expected with them, not measured on this revision). The top (ECO B: 43
+  check, fails on the same path). Its mutants were 24 of 30 (80%) in run
+  e04, before the slice cases `queued_order` and `queued_landing` landed;
+  with them the command's mutant check on run e04's ECO RTL gives 26 of 30
+  (86.7%) and passes. The top (ECO B: 43
   added, budget 100) is SIGNOFF OPEN with 28 checks passed: ir (`tool:`
   rows) and levels. `runs/signoff.csv` holds both ECO configurations' rows
   from run e04. `make eco-check-slice-ab` passes on run e04's slice and fails
