@@ -26,8 +26,9 @@ estimate_parasitics -placement
 # data missed hold by 9.6 ps at sign-off with the constraints' 10 ps; the flow's repairs
 # from here on (this one and the one after global route, which reads the constraints that
 # this stage writes) therefore ask 20 ps more hold at every SRAM clock pin than the
-# constraints do, which with the repair's own 10 ps margin covers the 29.6 ps that c03
-# lost. Runs c04 and c05 asked 30 ps more; their hold buffers on the pool write data also
+# constraints do, which with the repair's own 10 ps margin covers the 19.6 ps that c03
+# lost from the repairs' aim (the constraints' 10 ps) to the sign-off. Runs c04 and c05
+# asked 30 ps more; their hold buffers on the pool write data also
 # delay the oldest-entry pick that shares those nets, and c05 missed setup there by 3.9 ps
 # after the routed repair (-16.1 ps at global route). The sign-off, the flat session and
 # the views read the constraints as written.

@@ -149,10 +149,6 @@ Open:
   stage's repairs working from a placement estimate that puts the pool SRAM
   clock pins 34 ps early at FF; repairing on global route parasitics was
   tried at global route only and not adopted.
-- The comment on the SRAM hold margin in `flow/lib/post_cts.tcl` gives the
-  loss of run c03 as 29.6 ps; it was 19.6 ps. The setting stands; the
-  comment is an input of the slice's stages and was left until the next
-  rebuild.
 - The slice's mutant score by its own bench alone is 83.3% on the base and
   76.7% on the ECO revision, against the 85% that binds at the command's
   release bars (`--release`, which counts no extra bench); with every bench
