@@ -26,7 +26,8 @@ endef
 $(foreach revision,a b ab,$(eval $(call eco_synthesis,umq_slice,$(revision))))
 $(eval $(call eco_synthesis,umq_top,b))
 
-eco_libs_umq_slice =
+# the ECO slice's routed repair may swap cells to RVT (flow/lib/hold_vt.tcl)
+eco_libs_umq_slice = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib*)
 eco_libs_umq_top = $(CURDIR)/$(ECO_SLICE)/umq_slice_slow.lib
 
 # eco_diff(level, revision, base netlist, routed base netlist, names of the base netlist's

@@ -23,9 +23,9 @@ LEVELS_RESULTS = $(LEVELS_RESULTS_$(1))
 $(LEVELS_DIR) $(LEVELS_REPORTS)/flat_timing $(LEVELS_REPORTS)/clock_levels:
 	mkdir -p $@
 
-# liberty of one corner, with the platform's file names
+# liberty of one corner, with the platform's file names; RVT for the ECO stages' hold swaps
 ASAP7_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-LEVELS_VT = LVT SLVT
+LEVELS_VT = LVT SLVT RVT
 LEVELS_CELL_FILES = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
   SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz
 levels_process = $(if $(filter slow,$(1)),SS,FF)

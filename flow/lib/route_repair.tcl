@@ -84,6 +84,20 @@ foreach line [split $report "\n"] {
   }
 }
 utl::info FLW 970 "$swapped cells swapped to another threshold voltage"
+
+# hold at the fast corner by swaps to RVT cells, in the ECO stages only (flow/lib/hold_vt.tcl):
+# there the stage routes the clock nets again, and a clock leaf that comes out longer than
+# in the base leaves a few short paths below the hold constraint (run e04: -1.6 ps at FF)
+if {[env_var_equals ECO_HOLD_VT 1]} {
+  if {[[ord::get_db] findLib asap7sc7p5t_28_R_1x_220121a] eq "NULL"} {
+    foreach lef $::env(ADDITIONAL_LEFS) {
+      if {[string match *_28_R_1x_* [file tail $lef]]} { read_lef -library $lef }
+    }
+  }
+  source $::env(FLOW_LIB)/hold_vt.tcl
+  set hold_swaps [hold_vt_repair 2.0 10.0 10]
+  utl::info FLW 984 "[llength $hold_swaps] cells swapped to RVT for hold"
+}
 # timing with the swaps that stand (the extracted parasitics stay annotated)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -33,3 +33,16 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# ECO stages (FLOW_VARIANT eco): the RVT cells, which have the footprints and pin shapes of
+# the LVT and SLVT cells, for the routed repair's hold swaps (flow/lib/hold_vt.tcl); no
+# other step may use them. Synthesis reads LIB_FILES, which stays as it is
+ifeq ($(FLOW_VARIANT),eco)
+export ECO_HOLD_VT = 1
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+export ADDITIONAL_GDS += $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+export SLOW_LIB_FILES += $(subst PLACEHOLDER,R,$(WC_NLDM_LIB_FILES_T))
+export FAST_LIB_FILES += $(subst PLACEHOLDER,R,$(BC_NLDM_LIB_FILES_T))
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(subst PLACEHOLDER,R,$(TC_NLDM_LIB_FILES_T))
+override DONT_USE_CELLS += *_ASAP7_75t_R
+endif

@@ -181,6 +181,18 @@ Open:
   from run e04. `make eco-check-slice-ab` passes on run e04's slice and fails
   on ECO A's unchanged netlist; `eco-check-slice-a`, `-b` and `-top-b` passed
   (and failed on the unchanged netlists) in run e03 and were not run again.
+  These proofs read the netlist that the ECO stage writes before the routed
+  repair, whose Vt swaps they do not see; the sign-off's equivalence check
+  reads the final netlist.
+- The hold miss has a fix that has not run in the chain: the routed repair of
+  the ECO slice swaps logic cells on hold-failing paths to their RVT twins
+  (same footprint, no wire moves; `flow/lib/hold_vt.tcl`). Run e05
+  (`runs/e05_hold_vt.rst`), a probe that ran only the routed repair and the
+  final stage again on a copy of run e04's ECO slice, swapped 11 cells, and
+  the slice's sign-off then passed every check (hold +1.3 ps at FF, setup
+  +10.2 ps) but the two pending hold rows, which were removed with the
+  flat timing and the ECO top's levels rows. ECO A and B, the views, the ECO
+  top and the own checks have not run with it.
 - Mutant survivors at the slice (`any_pick`, `other_pick`, `fifo_tag`, the
   search queue's `full`) change nothing that a legal stimulus shows at the
   ports (`runs/c03_closure.rst`), and the top's three survivors of c01
