@@ -31,9 +31,11 @@ eco_libs_umq_slice = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5
 eco_libs_umq_top = $(CURDIR)/$(ECO_SLICE)/umq_slice_slow.lib
 
 # eco_diff(level, revision, base netlist, routed base netlist, names of the base netlist's
-# nets, revision whose synthesis is the patched netlist when it is not this one)
+# nets, revision whose synthesis is the patched netlist when it is not this one); the
+# revision's folder is made here, since B after A has no synthesis of its own that makes it
 define eco_diff
 $(ECO_DIR)/$(2)/$(1)/edits.tcl: $(3) $(4) $(5) $(call eco_results,$(1),$(or $(6),$(2)))/1_2_yosys.v scripts/eco_diff.py
+	@mkdir -p $(ECO_DIR)/$(2)/$(1)
 	python3 scripts/eco_diff.py --base $(3) --patched $(call eco_results,$(1),$(or $(6),$(2)))/1_2_yosys.v --routed $(4) \
 	  $(if $(5),--base-names $(5)) $(ECO_DIFF_ARGS_$(2)_$(1)) \
 	  --liberty $$$$($(call eco_orfs,$(1),$(2)) print-LIB_FILES | sed -n 's/^LIB_FILES: //p') $(eco_libs_$(1)) \
