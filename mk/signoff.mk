@@ -53,6 +53,13 @@ ci-slice-early: slice-gp
 ci-top-early: $(TOP_NETLIST)
 	$(SIGNOFF_RUN) signoff/umq_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/umq_top-early
 
+# the base's own checks (the ECO revision's are make eco-own-checks); these two lines were
+# lost in e0b1899, after which make signoff ran no base own check ('make -j' of nothing)
+# and the ECO revision's own checks ran with no job limit
+OWN_CHECK_THREADS ?= 4
+LAYOUT_CHECKS = reset-check slice-check top-check-6_final scan-flush-slice scan-flush-top vt-mix-slice vt-mix-top \
+  flat-timing clock-levels
+
 # full sign-off of both revisions from the routed databases, with independent steps side
 # by side at pinned thread counts:
 #   1. the base slice's flow and views (FLOW_THREADS)

@@ -66,16 +66,16 @@ proc hold_vt_repair {margin setup_margin passes} {
         if {$setup < $setup_margin} {
           $inst swapMaster $master
           lappend refused $name
-          utl::info FLW 981 "$name: $old to [$twin getName] refused, setup slack [format %.1f $setup] ps at the slow corner"
+          utl::info FLW 913 "$name: $old to [$twin getName] refused, setup slack [format %.1f $setup] ps at the slow corner"
           continue
         }
         lappend swaps [list $name $old [$twin getName]]
-        utl::info FLW 982 "$name: $old to [$twin getName] for the hold of $endpoint ([format %.1f $before] ps); setup [format %.1f $setup] ps"
+        utl::info FLW 914 "$name: $old to [$twin getName] for the hold of $endpoint ([format %.1f $before] ps); setup [format %.1f $setup] ps"
         incr fixed
         break
       }
     }
-    utl::info FLW 983 "hold pass $pass: $open endpoints below [format %.1f $margin] ps, $fixed swaps"
+    utl::info FLW 915 "hold pass $pass: $open endpoints below [format %.1f $margin] ps, $fixed swaps"
     if {$open == 0 || $fixed == 0} break
   }
   return $swaps

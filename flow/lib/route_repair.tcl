@@ -96,7 +96,7 @@ if {[env_var_equals ECO_HOLD_VT 1]} {
   }
   source $::env(FLOW_LIB)/hold_vt.tcl
   set hold_swaps [hold_vt_repair 2.0 10.0 10]
-  utl::info FLW 984 "[llength $hold_swaps] cells swapped to RVT for hold"
+  utl::info FLW 916 "[llength $hold_swaps] cells swapped to RVT for hold"
 }
 # timing with the swaps that stand (the extracted parasitics stay annotated)
 report_worst_slack -max -digits 1

@@ -45,4 +45,8 @@ export SLOW_LIB_FILES += $(subst PLACEHOLDER,R,$(WC_NLDM_LIB_FILES_T))
 export FAST_LIB_FILES += $(subst PLACEHOLDER,R,$(BC_NLDM_LIB_FILES_T))
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(subst PLACEHOLDER,R,$(TC_NLDM_LIB_FILES_T))
 override DONT_USE_CELLS += *_ASAP7_75t_R
+# the fillers of RVT as well: the detailed placer fills the gaps beside an RVT cell with
+# RVT fillers only (run e05's chain: DPL-0050 at ECO B's refill after ECO A's hold swap);
+# set here, the platform's default list (LVT, then SLVT) is not taken, so LVT is named
+export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) $(addsuffix R,$(FILL_CELLS_T))
 endif
