@@ -101,17 +101,17 @@ from x = 16.0 um, alternating VDD and VSS, and rows at y = 34, 84, 134, 184 and
 bump of the right rail on each of these sites.
 
 The static drop budget is 3% of the supply, 1% inside a slice and 2% at the
-top. Figures of run c03, at the workload's activity:
+top. Figures of the base revision's run c07, at the workload's activity:
 
-=========================================================  ==============
+=========================================================  ====================
 Figure                                                      Value
-=========================================================  ==============
-Power at the workload, whole block                          216.1 mW
-Power of one slice                                          49.7 mW
-Drop inside a slice (sign-off)                              0.497%
-Drop at the top, project's solver, slices' pin currents     VDD 1.65%, VSS 1.60%
-Drop at the top, sign-off command                           VDD 3.06%, VSS 3.32%
-=========================================================  ==============
+=========================================================  ====================
+Power at the workload, whole block                          217.0 mW
+Power of one slice                                          49.9 mW
+Drop inside a slice (sign-off)                              VDD 0.52%, VSS 0.62%
+Drop at the top, project's solver, slices' pin currents     VDD 1.65%, VSS 1.61%
+Drop at the top, sign-off command                           VDD 3.07%, VSS 3.33%
+=========================================================  ====================
 
 The sign-off command joins each slice's whole current at the centre column of
 its M6 pins, which the slice does not do, so its figure stands open as a fault
@@ -198,12 +198,13 @@ Paths through an SRAM                 estimates: the SRAM views are typical only
                                       with a 10% derate
 Power                                 estimate: zero-delay activity, no glitch
                                       power, SRAM power from their Liberty
-ECO revision                          SIGNOFF OPEN at both levels (run e04): the
-                                      slice misses hold by 1.6 ps at FF on one
-                                      path whose capture clock net the ECO stage
-                                      routed again; the top is open on the drop
-                                      rows above and on the slice; the views of
-                                      this revision are not for use
+ECO revision                          run e05: the slice is SIGNOFF PASS (hold
+                                      +1.3 ps at FF after 11 RVT swaps in its
+                                      routed repair) and the top is open on the
+                                      drop rows above only; the revision has not
+                                      been rebuilt from an empty build folder
+                                      with this flow, and its views are written
+                                      by make handoff from such a build
 ====================================  ============================================
 
 Under ECO A an insert burst to one slice holds ``srch_ready`` low for 361 of

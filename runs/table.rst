@@ -63,4 +63,5 @@ the stage did not produce the figure.
    "e03", "umq_top", "ECO revision (B) with the mended stage: SIGNOFF FAIL (ir, tool; levels, from the slice; record); 41 cells added, 20 removed", "-", "1,716.9", "+0.014", "0", "+0.008", "-", "0", ":doc:`e03_eco_closure`"
    "e04", "umq_slice", "ECO revision (A, then B), stage with its own global route and repair: SIGNOFF OPEN (hold, mutants); 185 cells added or moved", "-", "4,730.7", "+0.010", "0", "-0.002", "0", "0", ":doc:`e04_eco_grt`"
    "e04", "umq_top", "ECO revision (B): SIGNOFF OPEN (ir, tool; levels); 43 cells added", "-", "1,717.3", "met", "0", "met", "0", "0", ":doc:`e04_eco_grt`"
-   "e05", "umq_slice", "ECO revision (A, then B), routed repair with RVT hold swaps, probe on e04's database: all checks pass, the stale hold rows fail", "-", "4,730.7", "+0.010", "0", "+0.001", "-", "0", ":doc:`e05_hold_vt`"
+   "e05", "umq_slice", "ECO revision (A, then B), routed repair with RVT hold swaps (11 cells): SIGNOFF PASS; 185 cells added, 5 moved", "-", "4,730.7", "+0.010", "0", "+0.001", "0", "0", ":doc:`e05_hold_vt`"
+   "e05", "umq_top", "ECO revision (B), on the e05 slice: SIGNOFF OPEN (ir, tool); 43 cells added", "-", "-", "met", "0", "met", "0", "0", ":doc:`e05_hold_vt`"

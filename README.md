@@ -23,15 +23,23 @@ model of the slices; the project's own drop check passes), from run c07
 (`runs/c07_closure.rst`): one `make signoff` from an empty build folder on
 commit b00f67c, in which every own check passed, flat timing included. Run
 e02 rebuilt the base from an empty build folder with the same base inputs and
-got the same figures (`runs/e02_eco_route.rst`). **The ECO revision is built and SIGNOFF OPEN at both levels, not signed off**
-(run e04, `runs/e04_eco_grt.rst`, stage of commit e6d6c7e): ECO A and then
+got the same figures (`runs/e02_eco_route.rst`), and so did run r01's base
+(`runs/r01_release_rehearsal.rst`), with every own check passing again.
+
+**ECO revision: `umq_slice` SIGNOFF PASS; `umq_top` SIGNOFF OPEN** with only
+the same two `tool:` drop rows open, from run e05 (`runs/e05_hold_vt.rst`,
+the flow of commit 77abdbe on the development build's base): ECO A and then
 ECO B on the base's routed slice, and ECO B on the base's routed top, route
-with no router violation within the cell budgets. The slice's open items are
-hold (-1.6 ps at FF on one path whose capture clock net the stage routed
-again); the top's are its two `tool:` drop rows and levels, since the slice
-is open. The slice's mutant score on the ECO revision with every bench is
-26 of 30 (86.7%), measured after run e04 with the bench cases that landed
-since. Release 1.0 is not made.
+with no router violation within the cell budgets (slice 185 added and 5
+moved of 600, top 43 of 100), and the ECO slice's routed repair closes hold
+by swapping 11 cells to their RVT twins (+1.3 ps at FF, setup +9.8 ps).
+The ECO chain has not yet run from an empty build folder with this flow.
+
+**Release 1.0 is not made.** The release rehearsal r01 (`make signoff` on a
+clean checkout with an empty build folder) stopped twice in the ECO chain at
+folders that only an incremental build had made; both are fixed (8c6b1c5,
+77abdbe), and it also showed that `make signoff` had run no base own check
+since e0b1899 (fixed in 06d2a24). See Closed and open.
 
 ## Targets and results
 
@@ -66,6 +74,17 @@ unless the run column says otherwise.
 | Power at the workload | reported | slice 49.9 mW, whole block 217.0 mW | c07 |
 | Scan chains | every flop on a chain, flush passes | 4 slice chains, 7 top chains, 0 errors | `make scan-flush-*`, c07 |
 | Sign-off verdict | SIGNOFF PASS | slice SIGNOFF PASS; top SIGNOFF OPEN (ir, two `tool:` rows only) | c07 |
+
+The ECO revision (ECO A, then B), from run e05 on the flow of 77abdbe:
+
+| Target | Goal | Measured | Run |
+|---|---|---|---|
+| ECO cells, slice | at most 300 added or moved per ECO | ECO A 79 added, 4 moved; ECO B after A 106 added, 1 moved (sign-off: 185 added, 5 moved, 97 resized, 79 removed) | e05 |
+| ECO cells, top | at most 100 | 43 added, 0 moved | e05 |
+| Slice setup and hold | met | setup +9.8 ps at SS, hold +1.3 ps at FF | e05 |
+| Flat setup and hold across the levels | met | setup +9.8 ps at SS, hold +1.3 ps at FF | `make eco-own-checks`, e05 |
+| Mutants, slice | 85% of all, 70% of control | 26 of 30 (86.7%; 76.7% by its own bench alone), 19 of 20 | e05 |
+| Sign-off verdict | SIGNOFF PASS | slice SIGNOFF PASS; top SIGNOFF OPEN (ir, two `tool:` rows only) | e05 |
 
 Figures that pass through an SRAM rest on the kit's typical-only SRAM views
 with a 10% derate, so they are estimates. Power comes from a simulation
@@ -143,6 +162,18 @@ Closed by run e03 (`runs/e03_eco_closure.rst`):
   both levels into `build/handoff/eco/` with the equivalence results (passed)
   and the runs' verdict (FAIL).
 
+Closed by run e05 (`runs/e05_hold_vt.rst`):
+- The ECO slice's hold: the routed repair of the ECO stages swaps logic cells
+  on paths below 2 ps at the fast corner to their RVT twins, which keep the
+  cells' footprint and every wire, where 10 ps of setup stay
+  (`flow/lib/hold_vt.tcl`); 1 swap after ECO A and 10 after ECO B, hold
+  +1.3 ps at FF. The ECO slice is SIGNOFF PASS (30 checks) and the ECO top
+  is open only on the `tool:` drop rows, its levels check passing.
+- The ECO slice's mutants with the bench cases `queued_order` and
+  `queued_landing`: 26 of 30 (86.7%) and 19 of 20 in control.
+- The project's own checks on run e05's ECO revision: see the list in
+  `runs/e05_hold_vt.rst` (flat timing +1.3 ps hold at FF, +9.8 ps setup).
+
 Open:
 - The slice's hold is thin: +1.3 ps at FF on the pool SRAM write data. A
   global route probe (`runs/c06_closure.rst`, run s14) showed the clock tree
@@ -158,41 +189,20 @@ Open:
   the centre columns of the slices' M6 pins, where it joins each slice's
   whole current; the project's solver with each slice's pin currents gives
   1.65% and 1.61% against the 2% share (`signoff/pending`, `tool:` rows).
-- The ECO revision is not signed off (run e04, `runs/e04_eco_grt.rst`; make
-  targets `eco-slice-a`, `eco-slice-ab`, `eco-top-b`, `signoff-slice-eco-only`,
-  `signoff-top-eco-only`). The ECO stage routes every signal and clock net
-  again (with the base's wires kept the router stalled, runs e01 and e02),
-  which does not meet the ECO requirement to route again only the nets whose
-  pins changed: that requirement stays open. Since e6d6c7e the stage runs its
-  global route in its own session and repairs slew and setup on its
-  parasitics, which closed e03's setup and slew misses on the scan enable
-  tree. The slice (ECO A: 79 added, 4 moved; ECO B after A: 106 added,
-  1 moved; budget 300 each) is SIGNOFF OPEN with 27 checks passed, setup
-  +9.8 ps; open are hold, -1.6 ps at FF on
-  `half[0].u_held.source_copy[65]_reg` to
-  `half[0].u_engine.source_buffer[65]_reg`, whose capture clock net grew from
-  98.3 um to 123.0 um when the stage routed it again (flat timing, an own
-  check, fails on the same path). Its mutants were 24 of 30 (80%) in run
-  e04, before the slice cases `queued_order` and `queued_landing` landed;
-  with them the command's mutant check on run e04's ECO RTL gives 26 of 30
-  (86.7%) and passes. The top (ECO B: 43
-  added, budget 100) is SIGNOFF OPEN with 28 checks passed: ir (`tool:`
-  rows) and levels. `runs/signoff.csv` holds both ECO configurations' rows
-  from run e04. `make eco-check-slice-ab` passes on run e04's slice and fails
-  on ECO A's unchanged netlist; `eco-check-slice-a`, `-b` and `-top-b` passed
-  (and failed on the unchanged netlists) in run e03 and were not run again.
-  These proofs read the netlist that the ECO stage writes before the routed
-  repair, whose Vt swaps they do not see; the sign-off's equivalence check
-  reads the final netlist.
-- The hold miss has a fix that has not run in the chain: the routed repair of
-  the ECO slice swaps logic cells on hold-failing paths to their RVT twins
-  (same footprint, no wire moves; `flow/lib/hold_vt.tcl`). Run e05
-  (`runs/e05_hold_vt.rst`), a probe that ran only the routed repair and the
-  final stage again on a copy of run e04's ECO slice, swapped 11 cells, and
-  the slice's sign-off then passed every check (hold +1.3 ps at FF, setup
-  +10.2 ps) but the two pending hold rows, which were removed with the
-  flat timing and the ECO top's levels rows. ECO A and B, the views, the ECO
-  top and the own checks have not run with it.
+- The ECO stage routes every signal and clock net again (with the base's
+  wires kept the router stalled, runs e01 and e02), which does not meet the
+  ECO requirement to route again only the nets whose pins changed: that
+  requirement stays open. Its cost showed in run e04: a clock leaf of the
+  slice came out 24.7 um longer and hold missed by 1.6 ps at FF, which run
+  e05's RVT swaps now repair after routing.
+- The ECO proofs `make eco-check-slice-a`, `-b`, `-ab` and `-top-b` read the
+  netlist that the ECO stage writes before the routed repair, whose Vt swaps
+  they do not see (the sign-off's equivalence check reads the final netlist
+  and passed in run e05); `-ab` last passed on run e04's slice, `-a`, `-b`
+  and `-top-b` in run e03, and none ran on run e05.
+- Run e05 ran on the development build: its base and ECO A were kept from
+  earlier runs with the same inputs' content, and its sign-offs ran without
+  `--record`, so `runs/signoff.csv` still holds run e04's ECO rows.
 - Mutant survivors at the slice (`any_pick`, `other_pick`, `fifo_tag`, the
   search queue's `full`) change nothing that a legal stimulus shows at the
   ports (`runs/c03_closure.rst`), and the top's three survivors of c01
@@ -201,8 +211,9 @@ Open:
   design check fails the `ifndef SYNTHESIS around one shared guard module.
 - An insert burst to one slice under ECO A holds `srch_ready` low for 361 of
   573 cycles (Design review, E-2).
-- Release 1.0 is not made: `make signoff` from a clean checkout has not run
-  with the ECO stage of e6d6c7e.
+- Release 1.0 is not made: no `make signoff` from an empty build folder has
+  run through on one commit with the ECO flow of run e05 (about four hours;
+  run r01's parts give the stage times).
 
 ## Tools
 
