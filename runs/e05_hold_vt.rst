@@ -60,8 +60,11 @@ The slice's hold is met with 1.3 ps at FF
 LVS, DRC and equivalence pass with the RVT cells; mutants 26 of 30 (86.7%).
 The top is open on its two ``tool:`` drop rows alone, as the base top is;
 its levels check now passes on the slice's report. The project's own checks
-on the ECO revision (``make eco-own-checks``): flat timing PASS (hold at FF
-+1.3 ps in both modes), see the README for the rest of that run.
+on the ECO revision (``make eco-own-checks``, 19:15 to 19:52) all pass:
+reset check on the RTL with both patches, floorplan checks of both levels,
+scan flush (4 slice chains and 7 top chains, 0 errors), Vt mix (slice 6.1%
+SLVT, top 11.9%), clock report, flat timing (setup +9.8 ps at SS, hold
++1.3 ps at FF in both modes) and the own drop check (VDD 1.65%, VSS 1.60%).
 
 Repair log of ECO B after A::
 

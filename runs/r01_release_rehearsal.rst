@@ -41,8 +41,8 @@ umq_slice                                   SIGNOFF PASS, 27 passed, setup
 umq_top                                     SIGNOFF OPEN, 27 passed; open:
                                             ir (the two ``tool:`` rows)
 Base own checks                             all pass: reset check, floorplan
-                                            checks, scan flush (4 slice
-                                            chains, 0 errors), Vt mix (5.5%,
+                                            checks, scan flush (4 slice and
+                                            7 top chains, 0 errors), Vt mix (5.5%,
                                             11.7%), clock report, flat
                                             timing (+8.9 ps setup, +2.1 ps
                                             hold at FF), drop (VDD 1.65%,
@@ -52,17 +52,24 @@ ECO A, ECO B after A, ECO B at the top      79/4/12, 106/1/3 and 43/0 added,
 umq_slice_eco                               SIGNOFF OPEN, 27 passed; open:
                                             slack (hold -1.638 ps at FF, the
                                             pending rows of 149dbec; as e04)
-umq_top_eco                                 TOP_ECO_RESULT
-ECO own checks                              ECO_OWN_RESULT
+umq_top_eco                                 SIGNOFF OPEN, 27 passed; open:
+                                            ir (``tool:`` rows) and levels
+                                            (the slice is open); as e04
+ECO own checks                              started 20:08, not finished when
+                                            this record was written
 ==========================================  ===============================
 
 Stage times (UTC): part 1 as above; part 3: ECO B after A 18:13 to 19:20
-(beside run e05's chain on the development build, at nice 19), ECO slice
-sign-off to 19:40, ECO top stage and views to 19:39, ECO top sign-off
-TOP_ECO_TIME, ECO own checks ECO_OWN_TIME. An uninterrupted run is about
-TOTAL_TIME: base slice 53 min, ECO A about 50 min beside the base top, ECO B
-after A about 67 min (with the chain beside it), the ECO sign-offs and top
-stage about 40 min, the ECO own checks OWN_MIN.
+(beside run e05's chain on the development build, which ran at nice 19),
+ECO slice sign-off to 19:40, ECO top stage and views to 19:39, ECO top
+sign-off 19:40 to 20:08, ECO own checks from 20:08 (the top's scan flush
+alone took 46 minutes in the base's own checks). An uninterrupted run would
+take about four and a half hours: base slice 53 min, ECO A about 50 min
+beside the base top, ECO B after A about 67 min, the ECO sign-offs and the
+ECO top's stage about 50 min, the ECO own checks about 50 min.
+
+The layouts are those of runs c07 and e04 (same figures), so no new picture
+was taken.
 
 No release was made from this: the run did not go through on one commit
 from the empty folder, and its ECO flow is not the one that closes the ECO

@@ -171,8 +171,10 @@ Closed by run e05 (`runs/e05_hold_vt.rst`):
   is open only on the `tool:` drop rows, its levels check passing.
 - The ECO slice's mutants with the bench cases `queued_order` and
   `queued_landing`: 26 of 30 (86.7%) and 19 of 20 in control.
-- The project's own checks on run e05's ECO revision: see the list in
-  `runs/e05_hold_vt.rst` (flat timing +1.3 ps hold at FF, +9.8 ps setup).
+- The project's own checks on run e05's ECO revision all pass: reset check,
+  floorplan checks, scan flush (0 errors on every chain), Vt mix (6.1% and
+  11.9%), clock report, flat timing (+9.8 ps setup, +1.3 ps hold at FF) and
+  the own drop check (VDD 1.65%, VSS 1.60%).
 
 Open:
 - The slice's hold is thin: +1.3 ps at FF on the pool SRAM write data. A
@@ -212,8 +214,11 @@ Open:
 - An insert burst to one slice under ECO A holds `srch_ready` low for 361 of
   573 cycles (Design review, E-2).
 - Release 1.0 is not made: no `make signoff` from an empty build folder has
-  run through on one commit with the ECO flow of run e05 (about four hours;
-  run r01's parts give the stage times).
+  run through on one commit with the ECO flow of run e05. Run r01's parts
+  put an uninterrupted `make signoff` at about four and a half hours, of
+  which the top's scan flush takes 46 minutes in each revision's own checks;
+  r01's own checks of the ECO revision had not finished when this was
+  written.
 
 ## Tools
 
