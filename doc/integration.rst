@@ -4,7 +4,9 @@ Integration
 The block is handed over as one hard macro, ``umq_top``, with its four
 ``umq_slice`` instances already placed and routed inside it. ``make handoff``
 writes the views of each level into ``build/handoff/REVISION/LEVEL/``, where
-REVISION is ``base`` for the first stepping. The slice's views are included
+REVISION is ``base`` for the first stepping and ``eco`` for the second (ECO A,
+then ECO B). Release 1.0 (commit e01e504) wrote both from one ``make
+signoff`` in an empty build folder (run r02). The slice's views are included
 for flat analysis and debug only; a chip instantiates ``umq_top`` alone.
 
 Instantiation
@@ -101,7 +103,8 @@ from x = 16.0 um, alternating VDD and VSS, and rows at y = 34, 84, 134, 184 and
 bump of the right rail on each of these sites.
 
 The static drop budget is 3% of the supply, 1% inside a slice and 2% at the
-top. Figures of the base revision's run c07, at the workload's activity:
+top. Figures of the base revision's run r02 (release 1.0; equal to run c07's),
+at the workload's activity:
 
 =========================================================  ====================
 Figure                                                      Value
@@ -179,14 +182,14 @@ slices are signed off in each slice's own run and in the project's flat timing.
 Misses and estimates
 --------------------
 
-The base revision's slice is signed off (SIGNOFF PASS, run c07, and again in
-run e02's rebuild of the same commit's inputs). Its top is open only on the
-sign-off command's static drop, which the project lists as a fault of the
-command. Earlier misses (runs c03 to c06) were closed by run c07. What is open
-or estimated:
+In release 1.0 (run r02) the slice of each revision is signed off (SIGNOFF
+PASS), and each revision's top is open only on the sign-off command's static
+drop, which the project lists as a fault of the command. Earlier misses (runs
+c03 to c06, e04) were closed by runs c07 and e05, and r02 repeated both from
+an empty build folder. What is open or estimated:
 
 ====================================  ============================================
-Miss or estimate                      Figure (run c07 unless named)
+Miss or estimate                      Figure (run r02 unless named)
 ====================================  ============================================
 Slice hold at FF                      +1.3 ps on the pool SRAM write data: met,
                                       with a thin margin
@@ -198,13 +201,15 @@ Paths through an SRAM                 estimates: the SRAM views are typical only
                                       with a 10% derate
 Power                                 estimate: zero-delay activity, no glitch
                                       power, SRAM power from their Liberty
-ECO revision                          run e05: the slice is SIGNOFF PASS (hold
-                                      +1.3 ps at FF after 11 RVT swaps in its
-                                      routed repair) and the top is open on the
-                                      drop rows above only; the revision has not
-                                      been rebuilt from an empty build folder
-                                      with this flow, and its views are written
-                                      by make handoff from such a build
+ECO revision                          the slice is SIGNOFF PASS (hold +1.3 ps
+                                      at FF after 11 RVT swaps in its routed
+                                      repair) and the top is open on the drop
+                                      rows above only (VDD 3.07%, VSS 3.33%;
+                                      own solver 1.65%, 1.60%; run r02)
+ECO A latency and burst stall         13 cycles of first-candidate latency (the
+                                      goal's bound); an insert burst to one
+                                      slice stalls the link 501 cycles, see
+                                      below
 ====================================  ============================================
 
 Under ECO A an insert burst to one slice holds ``srch_ready`` low for 361 of

@@ -25,9 +25,9 @@ umq_slice_eco,die_area_um2,18027.8
 umq_slice_eco,eco_cells,190
 umq_slice_eco,excepted_endpoints,0
 umq_slice_eco,exceptions,2
-umq_slice_eco,hold_slack_ns,-0.001638
+umq_slice_eco,hold_slack_ns,0.001327
 umq_slice_eco,period_ns,1.111
-umq_slice_eco,power_mw,49.8146
+umq_slice_eco,power_mw,49.8145
 umq_slice_eco,setup_slack_ns,0.009753
 umq_slice_eco,synth_cells,28119
 umq_slice_eco,timed_endpoints,24800
@@ -62,7 +62,7 @@ umq_top_eco,exceptions,18
 umq_top_eco,hold_slack_ns,0.008395
 umq_top_eco,max_delays_ns,1.111
 umq_top_eco,period_ns,1.111
-umq_top_eco,power_mw,216.561
+umq_top_eco,power_mw,216.56
 umq_top_eco,setup_slack_ns,0.015703
 umq_top_eco,synth_cells,9634
 umq_top_eco,timed_endpoints,10756

@@ -66,3 +66,4 @@ the stage did not produce the figure.
    "e05", "umq_slice", "ECO revision (A, then B), routed repair with RVT hold swaps (11 cells): SIGNOFF PASS; 185 cells added, 5 moved", "-", "4,730.7", "+0.010", "0", "+0.001", "0", "0", ":doc:`e05_hold_vt`"
    "e05", "umq_top", "ECO revision (B), on the e05 slice: SIGNOFF OPEN (ir, tool); 43 cells added", "-", "-", "met", "0", "met", "0", "0", ":doc:`e05_hold_vt`"
    "r01", "both", "release rehearsal from an empty build folder (149dbec, then two make fixes): base as c07 (slice PASS, top OPEN on tool rows, own checks pass); ECO revision as e04 (OPEN, hold)", "-", "4,716.6", "+0.010", "0", "+0.001", "-", "0", ":doc:`r01_release_rehearsal`"
+   "r02", "both", "release 1.0: make signoff from an empty build folder on e01e504, 3 h 45 min: base and ECO slices PASS, base and ECO tops OPEN on the two tool drop rows only, every own check passes", "-", "4,716.6 and 4,730.7", "+0.010", "0", "+0.001", "-", "0", ":doc:`r02_release_1_0`"

@@ -17,74 +17,85 @@ ordering, `plan.rst` for the design, floorplan, budgets and the RTL freeze,
 `integration.rst` for the chip integration notes.
 Run records are in `runs/` (`runs/table.rst` lists them).
 
+**Release 1.0** (tag `v1.0`) is commit e01e504 with the records of its
+release run added: this README, the integration notes and `runs/`. Run r02
+(`runs/r02_release_1_0.rst`) was `make signoff` on a fresh clone of e01e504
+with an empty build folder: it rebuilt both revisions at both levels, ran
+the `signoff` command on all four configurations and every own check, and
+ended with exit status 0 after 3 h 45 min.
+
 **Base revision: `umq_slice` SIGNOFF PASS; `umq_top` SIGNOFF OPEN** with only
 its two `tool:` rows on static drop open (a fault of the sign-off command's
-model of the slices; the project's own drop check passes), from run c07
-(`runs/c07_closure.rst`): one `make signoff` from an empty build folder on
-commit b00f67c, in which every own check passed, flat timing included. Run
-e02 rebuilt the base from an empty build folder with the same base inputs and
-got the same figures (`runs/e02_eco_route.rst`), and so did run r01's base
-(`runs/r01_release_rehearsal.rst`), with every own check passing again.
+model of the slices; the project's own drop check passes), from run r02,
+in which every own check passed, flat timing included. Its figures equal
+run c07's (`runs/c07_closure.rst`), which first closed them.
 
-**ECO revision: `umq_slice` SIGNOFF PASS; `umq_top` SIGNOFF OPEN** with only
-the same two `tool:` drop rows open, from run e05 (`runs/e05_hold_vt.rst`,
-the flow of commit 77abdbe on the development build's base): ECO A and then
-ECO B on the base's routed slice, and ECO B on the base's routed top, route
-with no router violation within the cell budgets (slice 185 added and 5
-moved of 600, top 43 of 100), and the ECO slice's routed repair closes hold
-by swapping 11 cells to their RVT twins (+1.3 ps at FF, setup +9.8 ps).
-The ECO chain has not yet run from an empty build folder with this flow.
-
-**Release 1.0 is not made.** The release rehearsal r01 (`make signoff` on a
-clean checkout with an empty build folder) stopped twice in the ECO chain at
-folders that only an incremental build had made; both are fixed (8c6b1c5,
-77abdbe), and it also showed that `make signoff` had run no base own check
-since e0b1899 (fixed in 06d2a24). See Closed and open.
+**ECO revision (ECO A, then ECO B): `umq_slice` SIGNOFF PASS; `umq_top`
+SIGNOFF OPEN** with only the same two `tool:` drop rows open, from run r02:
+ECO A and then ECO B on the base's routed slice, and ECO B on the base's
+routed top, route with no router violation within the cell budgets (slice
+185 added and 5 moved of 600, top 43 of 100), the ECO slice's routed repair
+closes hold by swapping 11 cells to their RVT twins (+1.3 ps at FF, setup
++9.8 ps), and every own check of the revision passes. Its figures equal run
+e05's (`runs/e05_hold_vt.rst`).
 
 ## Targets and results
 
 Each figure names its run (records in `runs/`) and the commit it was made
 from. Timing is setup at SS (0.63 V, 100 C) with 5% derates and 35 ps
 uncertainty, and hold at FF, from the `signoff` command unless a project
-script is named. The table is from run c07 (`make signoff` on commit b00f67c)
-unless the run column says otherwise.
+script is named. The tables are from run r02 (release 1.0: `make signoff` on
+commit e01e504 from an empty build folder). Every base figure equals run
+c07's (commit b00f67c), and the ECO figures that run e05 recorded equal its.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Slice insert rate | one per 4 cycles | 4.00 cycles | bench `workload`, c07 |
-| Slice first-candidate match rate | one per 4 cycles | 4.00 cycles | bench `workload`, c07 |
-| First-candidate match latency | at most 13 cycles | 9 cycles | bench `workload`, c07 |
-| Cells per slice | about 26,000 | 28,062 at synthesis, 35,385 placed | c07 |
-| Cells at the top | about 12,000 | 13,026 placed, 9,629 at synthesis | c07 |
-| Cells in all levels | about 116,000 | 121,877 at synthesis (4 x 28,062 + 9,629), 154,566 placed | c07 |
-| Macros | 26 | 26 (6 per slice, 2 at the top) | c07 |
-| Slice setup and hold at 1.111 ns | met | setup +10.3 ps at SS, hold +1.3 ps at FF | c07 |
-| Slice slew | at most 320 ps | 296.7 ps | c07 |
-| Top setup and hold, own paths | met | setup +8.0 ps at SS, hold +8.1 ps at FF | c07 |
-| Top slew | at most 320 ps | 286.6 ps | c07 |
-| Flat setup and hold across the levels | met | setup +8.9 ps at SS (+43.6 ps through a slice port); hold +29.4 ps at SS, +2.1 ps at FF | `make flat-timing`, c07 |
-| Clock arrival at port registers across levels | within 55.6 ps of the mean | 44.5 ps at SS, 49.6 ps at FF | `make clock-levels`, c07 |
-| Slice die | 17,900 to 18,050 um2 | 158.598 x 113.67 um, 18,028 um2 | c07 |
-| Top die | 102,900 to 103,400 um2 | 370.98 x 278.10 um, 103,170 um2 | c07 |
-| SLVT share of cells | at most 25% | slice 5.5%, top 11.7% | `make vt-mix-*`, c07 |
-| Static IR drop, slice | at most 1% | VDD 0.52%, VSS 0.62% | c07 |
-| Static IR drop, top | at most 2% | sign-off: VDD 3.07%, VSS 3.33% (open, tool); own solver with each slice's pin currents: VDD 1.65%, VSS 1.61% (met) | c07, `make ir-top` |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.30% and 99.26% | c07 |
-| Mutants | 85% of all, 70% of control | slice 26 of 30 (86.7%; 83.3% by its own bench alone) and 20 of 20, top 28 of 30 and 19 of 20 | c07 |
-| Power at the workload | reported | slice 49.9 mW, whole block 217.0 mW | c07 |
-| Scan chains | every flop on a chain, flush passes | 4 slice chains, 7 top chains, 0 errors | `make scan-flush-*`, c07 |
-| Sign-off verdict | SIGNOFF PASS | slice SIGNOFF PASS; top SIGNOFF OPEN (ir, two `tool:` rows only) | c07 |
+| Slice insert rate | one per 4 cycles | 4.00 cycles | bench `workload`, r02 |
+| Slice first-candidate match rate | one per 4 cycles | 4.00 cycles | bench `workload`, r02 |
+| First-candidate match latency | at most 13 cycles | 9 cycles | bench `workload`, r02 |
+| Cells per slice | about 26,000 | 28,062 at synthesis, 35,385 placed | r02 |
+| Cells at the top | about 12,000 | 13,026 placed, 9,629 at synthesis | r02 |
+| Cells in all levels | about 116,000 | 121,877 at synthesis (4 x 28,062 + 9,629), 154,566 placed | r02 |
+| Macros | 26 | 26 (6 per slice, 2 at the top) | r02 |
+| Slice setup and hold at 1.111 ns | met | setup +10.3 ps at SS, hold +1.3 ps at FF | r02 |
+| Slice slew | at most 320 ps | 296.7 ps | r02 |
+| Top setup and hold, own paths | met | setup +8.0 ps at SS, hold +8.1 ps at FF | r02 |
+| Top slew | at most 320 ps | 286.6 ps | r02 |
+| Flat setup and hold across the levels | met | setup +8.9 ps at SS (+43.6 ps through a slice port); hold +29.4 ps at SS, +2.1 ps at FF | `make flat-timing`, r02 |
+| Clock arrival at port registers across levels | within 55.6 ps of the mean | 44.5 ps at SS, 49.6 ps at FF | `make clock-levels`, r02 |
+| Slice die | 17,900 to 18,050 um2 | 158.598 x 113.67 um, 18,028 um2 | r02 |
+| Top die | 102,900 to 103,400 um2 | 370.98 x 278.10 um, 103,170 um2 | r02 |
+| SLVT share of cells | at most 25% | slice 5.5%, top 11.7% | `make vt-mix-*`, r02 |
+| Static IR drop, slice | at most 1% | VDD 0.52%, VSS 0.62% | r02 |
+| Static IR drop, top | at most 2% | sign-off: VDD 3.07%, VSS 3.33% (open, tool); own solver with each slice's pin currents: VDD 1.65%, VSS 1.61% (met) | r02, `make ir-top` |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.30% and 99.26% | r02 |
+| Mutants | 85% of all, 70% of control | slice 26 of 30 (86.7%; 83.3% by its own bench alone, from an earlier mutant run, not r02) and 20 of 20, top 28 of 30 and 19 of 20 | r02 |
+| Power at the workload | reported | slice 49.9 mW, whole block 217.0 mW | r02 |
+| Scan chains | every flop on a chain, flush passes | 4 slice chains, 7 top chains, 0 errors | `make scan-flush-*`, r02 |
+| Sign-off verdict | SIGNOFF PASS | slice SIGNOFF PASS; top SIGNOFF OPEN (ir, two `tool:` rows only) | r02 |
 
-The ECO revision (ECO A, then B), from run e05 on the flow of 77abdbe:
+The ECO revision (ECO A, then B), from run r02:
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| ECO cells, slice | at most 300 added or moved per ECO | ECO A 79 added, 4 moved; ECO B after A 106 added, 1 moved (sign-off: 185 added, 5 moved, 97 resized, 79 removed) | e05 |
-| ECO cells, top | at most 100 | 43 added, 0 moved | e05 |
-| Slice setup and hold | met | setup +9.8 ps at SS, hold +1.3 ps at FF | e05 |
-| Flat setup and hold across the levels | met | setup +9.8 ps at SS, hold +1.3 ps at FF | `make eco-own-checks`, e05 |
-| Mutants, slice | 85% of all, 70% of control | 26 of 30 (86.7%; 76.7% by its own bench alone), 19 of 20 | e05 |
-| Sign-off verdict | SIGNOFF PASS | slice SIGNOFF PASS; top SIGNOFF OPEN (ir, two `tool:` rows only) | e05 |
+| Slice insert rate | one per 4 cycles | 4.00 cycles | bench `workload`, r02 |
+| Slice first-candidate match rate | one per 4 cycles | 4.00 cycles | bench `workload`, r02 |
+| First-candidate match latency | at most 13 cycles | 13 cycles | bench `workload`, r02 |
+| Insert burst to one slice (ECO A) | reported; longest search wait within the plan's 384 cycles | link stalled 501 cycles; longest search wait 376 cycles beyond the idle latency | bench `workload`, r02 |
+| ECO cells, slice | at most 300 added or moved per ECO | ECO A 79 added, 4 moved; ECO B after A 106 added, 1 moved (sign-off: 185 added, 5 moved, 97 resized, 79 removed) | r02 |
+| ECO cells, top | at most 100 | 43 added, 0 moved (1 resized, 20 removed) | r02 |
+| Slice setup and hold | met | setup +9.8 ps at SS, hold +1.3 ps at FF | r02 |
+| Top setup and hold, own paths | met | setup +15.7 ps at SS, hold +8.4 ps at FF | r02 |
+| Flat setup and hold across the levels | met | setup +9.8 ps at SS, hold +1.3 ps at FF | `make eco-own-checks`, r02 |
+| Clock arrival at port registers across levels | within 55.6 ps of the mean | 40.7 ps at SS, 46.2 ps at FF | `make eco-own-checks`, r02 |
+| SLVT share of cells | at most 25% | slice 6.1%, top 11.9% | `make eco-own-checks`, r02 |
+| Static IR drop, slice | at most 1% | VDD 0.52%, VSS 0.62% | r02 |
+| Static IR drop, top | at most 2% | sign-off: VDD 3.07%, VSS 3.33% (open, tool); own solver: VDD 1.65%, VSS 1.60% (met) | r02, `make eco-own-checks` |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.32% and 99.02% | r02 |
+| Mutants | 85% of all, 70% of control | slice 26 of 30 (86.7%; 76.7% by its own bench alone, from an earlier mutant run, not r02) and 19 of 20, top 28 of 30 and 17 of 20 | r02 |
+| Power at the workload | reported | slice 49.8 mW, whole block 216.6 mW | r02 |
+| Scan chains | every flop on a chain, flush passes | 4 slice chains, 7 top chains, 0 errors | `make eco-own-checks`, r02 |
+| Sign-off verdict | SIGNOFF PASS | slice SIGNOFF PASS; top SIGNOFF OPEN (ir, two `tool:` rows only) | r02 |
 
 Figures that pass through an SRAM rest on the kit's typical-only SRAM views
 with a 10% derate, so they are estimates. Power comes from a simulation
@@ -128,8 +139,9 @@ Closed:
   c02 missed, were met in run 14 (`runs/t10_top_timing.rst`) on c02's
   placement, where flat timing passed as well.
 - `make handoff` writes each level's views into `build/handoff/base/LEVEL/`
-  and stops on a missing view or an equivalence check that did not pass. The
-  integration notes are in `doc/integration.rst`.
+  and `build/handoff/eco/LEVEL/` and stops on a missing view or an
+  equivalence check that did not pass. The integration notes are in
+  `doc/integration.rst`.
 - The ECO revisions are specified (Interface document, section ECO
   revisions), and `eco/eco_a.patch` and `eco/eco_b.patch` carry their RTL
   and bench changes (`make eco-a`, `eco-b`, `eco-ab`, with `eco-sim-*` and
@@ -142,7 +154,6 @@ Closed by run c07 (`runs/c06_closure.rst`, `runs/c07_closure.rst`):
 - Flat timing: run c06 missed setup by 22.0 ps from the top's `scan_in[1]`
   over a 288 um net to u_slice0; the top's placement now breaks wires longer
   than 250 um (b00f67c), and c07's flat session passes.
-- `runs/signoff.csv` holds c07's figures.
 
 Closed by run e03 (`runs/e03_eco_closure.rst`):
 - ECO A's new logic meets setup: its search rank now reads the update engines'
@@ -176,6 +187,20 @@ Closed by run e05 (`runs/e05_hold_vt.rst`):
   11.9%), clock report, flat timing (+9.8 ps setup, +1.3 ps hold at FF) and
   the own drop check (VDD 1.65%, VSS 1.60%).
 
+Closed by run r02 (`runs/r02_release_1_0.rst`), release 1.0:
+- One `make signoff` from an empty build folder, in a fresh clone of commit
+  e01e504, rebuilt both revisions at both levels, ran the `signoff` command
+  on all four configurations and every own check of both revisions, and
+  ended with exit status 0 in 3 h 45 min (21:04:56 to 00:49:46 UTC) at the
+  pinned thread counts. Its verdicts: base slice and ECO slice SIGNOFF PASS,
+  base top and ECO top SIGNOFF OPEN on the two `tool:` drop rows each; every
+  own check passes in both revisions. `runs/signoff.csv` holds its figures
+  (written with `--record`).
+- `make handoff` after it wrote every view of both revisions and levels;
+  each level's equivalence result passed.
+- The sign-off command's drop analysis was tried again at version 1.6d in
+  r02: it gives the same figures at both tops, so its `tool:` rows stand.
+
 Open:
 - The slice's hold is thin: +1.3 ps at FF on the pool SRAM write data. A
   global route probe (`runs/c06_closure.rst`, run s14) showed the clock tree
@@ -187,7 +212,7 @@ Open:
   release bars (`--release`, which counts no extra bench); with every bench
   both are 86.7%. The release bars were not run: with the open items above
   and below they cannot pass.
-- The top's static drop: the command gives VDD 3.07% and VSS 3.33% (c07) at
+- The top's static drop: the command gives VDD 3.07% and VSS 3.33% (r02) at
   the centre columns of the slices' M6 pins, where it joins each slice's
   whole current; the project's solver with each slice's pin currents gives
   1.65% and 1.61% against the 2% share (`signoff/pending`, `tool:` rows).
@@ -200,11 +225,8 @@ Open:
 - The ECO proofs `make eco-check-slice-a`, `-b`, `-ab` and `-top-b` read the
   netlist that the ECO stage writes before the routed repair, whose Vt swaps
   they do not see (the sign-off's equivalence check reads the final netlist
-  and passed in run e05); `-ab` last passed on run e04's slice, `-a`, `-b`
-  and `-top-b` in run e03, and none ran on run e05.
-- Run e05 ran on the development build: its base and ECO A were kept from
-  earlier runs with the same inputs' content, and its sign-offs ran without
-  `--record`, so `runs/signoff.csv` still holds run e04's ECO rows.
+  and passed in runs e05 and r02); `-ab` last passed on run e04's slice,
+  `-a`, `-b` and `-top-b` in run e03; none is part of `make signoff`.
 - Mutant survivors at the slice (`any_pick`, `other_pick`, `fifo_tag`, the
   search queue's `full`) change nothing that a legal stimulus shows at the
   ports (`runs/c03_closure.rst`), and the top's three survivors of c01
@@ -213,12 +235,6 @@ Open:
   design check fails the `ifndef SYNTHESIS around one shared guard module.
 - An insert burst to one slice under ECO A holds `srch_ready` low for 361 of
   573 cycles (Design review, E-2).
-- Release 1.0 is not made: no `make signoff` from an empty build folder has
-  run through on one commit with the ECO flow of run e05. Run r01's parts
-  put an uninterrupted `make signoff` at about four and a half hours, of
-  which the top's scan flush takes 46 minutes in each revision's own checks;
-  r01's own checks of the ECO revision had not finished when this was
-  written.
 
 ## Tools
 
