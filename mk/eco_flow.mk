@@ -127,13 +127,14 @@ eco-slice-b: $(call eco_results,umq_slice,b)/6_final.gds
 eco-slice-ab: $(call eco_results,umq_slice,ab)/6_final.gds $(call eco_results,umq_slice,ab)/1_2_yosys.v
 eco-top-b: $(call eco_results,umq_top,b)/6_final.gds
 
-# the ECO netlist against the patched synthesis, and the routed base against it as the
-# fault case, which must fail
+# the ECO stage's final netlist (written after the routed repair, so its hold swaps are in
+# it; physical-only cells left out) against the patched synthesis, and the routed base
+# against it as the fault case, which must fail
 # eco_check(level, revision, name, routed base netlist, register names when not the diff's)
 define eco_check
-eco-check-$(3): $(call eco_results,$(1),$(2))/6_final.odb $(or $(5),$(ECO_DIR)/$(2)/$(1)/names.json)
+eco-check-$(3): $(call eco_results,$(1),$(2))/6_final.v $(or $(5),$(ECO_DIR)/$(2)/$(1)/names.json)
 	python3 scripts/eco_equiv.py --gold $(call eco_results,$(1),$(2))/1_2_yosys.v \
-	  --gate $(call eco_results,$(1),$(2))/6_final_logic.v --names $(or $(5),$(ECO_DIR)/$(2)/$(1)/names.json) \
+	  --gate $(call eco_results,$(1),$(2))/6_final.v --names $(or $(5),$(ECO_DIR)/$(2)/$(1)/names.json) \
 	  --log $(ECO_DIR)/$(2)/$(1)/equiv.log \
 	  --liberty $$$$($(call eco_orfs,$(1),$(2)) print-LIB_FILES | sed -n 's/^LIB_FILES: //p') $(eco_libs_$(1))
 	@if python3 scripts/eco_equiv.py --common --gold $(call eco_results,$(1),$(2))/1_2_yosys.v \
