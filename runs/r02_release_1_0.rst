@@ -91,6 +91,15 @@ base top; VDD 3.07%, VSS 3.33% at the ECO top), so the ``tool:`` rows stand,
 and the project's own solver passes at both (base VDD 1.65%, VSS 1.61%; ECO
 VDD 1.65%, VSS 1.60%).
 
+After the run, on its ECO databases, the ECO proofs with the later rule
+of the commit after release 1.0 (the stage's final netlist, RVT swaps included): ``make
+eco-check-slice-a``, ``eco-check-slice-ab`` and ``eco-check-top-b`` pass
+(6,092, 6,102 and 2,943 next-state, macro and output functions equal with
+scan_en and test_mode at 0), and each fails on the unchanged netlist, as it
+should. ``eco-check-slice-b`` (ECO B alone on the base, which ``make
+signoff`` does not build) was not run.
+
+
 Pictures: ``r02_slice_final.png``, ``r02_top_final.png`` (base),
 ``r02_slice_eco.png``, ``r02_top_eco.png`` (ECO revision, ECO cells in
 purple).

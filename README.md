@@ -17,8 +17,10 @@ ordering, `plan.rst` for the design, floorplan, budgets and the RTL freeze,
 `integration.rst` for the chip integration notes.
 Run records are in `runs/` (`runs/table.rst` lists them).
 
-**Release 1.0** (tag `v1.0`) is commit e01e504 with the records of its
-release run added: this README, the integration notes and `runs/`. Run r02
+**Release 1.0** (tag `v1.0`, commit 26d17f6) is commit e01e504 with the
+records of its release run added: the README, the integration notes and
+`runs/`. Later commits change the ECO proofs' rule (not part of `make
+signoff`) and the records. Run r02
 (`runs/r02_release_1_0.rst`) was `make signoff` on a fresh clone of e01e504
 with an empty build folder: it rebuilt both revisions at both levels, ran
 the `signoff` command on all four configurations and every own check, and
@@ -200,6 +202,11 @@ Closed by run r02 (`runs/r02_release_1_0.rst`), release 1.0:
   each level's equivalence result passed.
 - The sign-off command's drop analysis was tried again at version 1.6d in
   r02: it gives the same figures at both tops, so its `tool:` rows stand.
+- The ECO proofs read the ECO stage's final netlist, written after the
+  routed repair, so the RVT hold swaps are proved too (after release 1.0):
+  on r02's databases `make eco-check-slice-a`, `eco-check-slice-ab` and
+  `eco-check-top-b` pass, and each fails on the unchanged netlist, as it
+  should.
 
 Open:
 - The slice's hold is thin: +1.3 ps at FF on the pool SRAM write data. A
@@ -222,11 +229,11 @@ Open:
   requirement stays open. Its cost showed in run e04: a clock leaf of the
   slice came out 24.7 um longer and hold missed by 1.6 ps at FF, which run
   e05's RVT swaps now repair after routing.
-- The ECO proofs `make eco-check-slice-a`, `-b`, `-ab` and `-top-b` read the
-  netlist that the ECO stage writes before the routed repair, whose Vt swaps
-  they do not see (the sign-off's equivalence check reads the final netlist
-  and passed in runs e05 and r02); `-ab` last passed on run e04's slice,
-  `-a`, `-b` and `-top-b` in run e03; none is part of `make signoff`.
+- `make eco-check-slice-b` (ECO B alone on the base, which `make signoff`
+  does not build) has not run with the final-netlist rule; it last passed
+  in run e03. The ECO proofs are not part of `make signoff`. The ECO stage
+  still writes its netlist from before the routed repair
+  (`6_final_logic.v`), which nothing reads now.
 - Mutant survivors at the slice (`any_pick`, `other_pick`, `fifo_tag`, the
   search queue's `full`) change nothing that a legal stimulus shows at the
   ports (`runs/c03_closure.rst`), and the top's three survivors of c01
