@@ -96,8 +96,18 @@ of the commit after release 1.0 (the stage's final netlist, RVT swaps included):
 eco-check-slice-a``, ``eco-check-slice-ab`` and ``eco-check-top-b`` pass
 (6,092, 6,102 and 2,943 next-state, macro and output functions equal with
 scan_en and test_mode at 0), and each fails on the unchanged netlist, as it
-should. ``eco-check-slice-b`` (ECO B alone on the base, which ``make
-signoff`` does not build) was not run.
+should.
+
+Then ``make eco-check-slice-b`` (same clone, flow 8 threads, 00:51 to 01:35
+UTC beside one CI run) built ECO B alone on r02's routed base slice, which
+``make signoff`` does not build: 119 cells added, 14 moved, 28 resized, 60
+removed (133 of 300), 0 router violations, 6 RVT hold swaps (4 endpoints
+stayed under the pass's 2 ps margin at the flow's constraints); its proof
+passes (6,100 functions equal) and fails on the unchanged netlist, as it
+should. The sign-off's slack check alone on that database (``signoff run
+signoff/umq_slice_eco.toml -D eco=build/eco/b/... --only slack``) passed 36
+of 36 items: setup +11.3 ps at SS, hold +1.2 ps at FF. No other check of the
+command ran on ECO B alone.
 
 
 Pictures: ``r02_slice_final.png``, ``r02_top_final.png`` (base),

@@ -229,11 +229,13 @@ Open:
   requirement stays open. Its cost showed in run e04: a clock leaf of the
   slice came out 24.7 um longer and hold missed by 1.6 ps at FF, which run
   e05's RVT swaps now repair after routing.
-- `make eco-check-slice-b` (ECO B alone on the base, which `make signoff`
-  does not build) has not run with the final-netlist rule; it last passed
-  in run e03. The ECO proofs are not part of `make signoff`. The ECO stage
-  still writes its netlist from before the routed repair
-  (`6_final_logic.v`), which nothing reads now.
+- ECO B alone on the base (not shipped; `make signoff` does not build it)
+  was built after release 1.0 on r02's base: 133 cells added or moved of
+  300, 0 router violations, its proof `make eco-check-slice-b` passes, and
+  the sign-off's slack check alone passes (setup +11.3 ps, hold +1.2 ps);
+  no other check of the command ran on it. The ECO proofs are not part of
+  `make signoff`. The ECO stage still writes its netlist from before the
+  routed repair (`6_final_logic.v`), which nothing reads now.
 - Mutant survivors at the slice (`any_pick`, `other_pick`, `fifo_tag`, the
   search queue's `full`) change nothing that a legal stimulus shows at the
   ports (`runs/c03_closure.rst`), and the top's three survivors of c01
