@@ -275,5 +275,6 @@ ir-top` installs them with pip where they are missing).
 
 The test command is `.ci/run`, which installs what it uses and runs `make ci`.
 Its three parts run side by side. With coverage in its function parts it
-passed in 734 s on e680e55, in the landing checks of that commit.
+passed in 576 s on f3055d1 with HOME unset and an empty build folder, beside
+one eight-thread flow run.
 Build output goes to `build/`, which may be a link to a cache folder.
