@@ -5,8 +5,8 @@ The block is handed over as one hard macro, ``umq_top``, with its four
 ``umq_slice`` instances already placed and routed inside it. ``make handoff``
 writes the views of each level into ``build/handoff/REVISION/LEVEL/``, where
 REVISION is ``base`` for the first stepping and ``eco`` for the second (ECO A,
-then ECO B). Release 1.0 (commit e01e504) wrote both from one ``make
-signoff`` in an empty build folder (run r02). The slice's views are included
+then ECO B). Release 1.0 (commit 26d17f6, whose build inputs are e01e504's)
+wrote both from one ``make signoff`` in an empty build folder (run r02). The slice's views are included
 for flat analysis and debug only; a chip instantiates ``umq_top`` alone.
 
 Instantiation

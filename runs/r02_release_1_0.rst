@@ -92,14 +92,15 @@ and the project's own solver passes at both (base VDD 1.65%, VSS 1.61%; ECO
 VDD 1.65%, VSS 1.60%).
 
 After the run, on its ECO databases, the ECO proofs with the later rule
-of the commit after release 1.0 (the stage's final netlist, RVT swaps included): ``make
-eco-check-slice-a``, ``eco-check-slice-ab`` and ``eco-check-top-b`` pass
+of the commit after release 1.0 (the stage's final netlist, RVT swaps
+included), run from a second clone of that commit whose ``build`` link
+pointed at this run's build folder: ``make eco-check-slice-a``, ``eco-check-slice-ab`` and ``eco-check-top-b`` pass
 (6,092, 6,102 and 2,943 next-state, macro and output functions equal with
 scan_en and test_mode at 0), and each fails on the unchanged netlist, as it
 should.
 
-Then ``make eco-check-slice-b`` (same clone, flow 8 threads, 00:51 to 01:35
-UTC beside one CI run) built ECO B alone on r02's routed base slice, which
+Then ``make eco-check-slice-b`` (from that second clone, flow 8 threads,
+00:51 to 01:35 UTC beside one CI run) built ECO B alone on r02's routed base slice, which
 ``make signoff`` does not build: 119 cells added, 14 moved, 28 resized, 60
 removed (133 of 300), 0 router violations, 6 RVT hold swaps (4 endpoints
 stayed under the pass's 2 ps margin at the flow's constraints); its proof
@@ -108,7 +109,6 @@ should. The sign-off's slack check alone on that database (``signoff run
 signoff/umq_slice_eco.toml -D eco=build/eco/b/... --only slack``) passed 36
 of 36 items: setup +11.3 ps at SS, hold +1.2 ps at FF. No other check of the
 command ran on ECO B alone.
-
 
 Pictures: ``r02_slice_final.png``, ``r02_top_final.png`` (base),
 ``r02_slice_eco.png``, ``r02_top_eco.png`` (ECO revision, ECO cells in
