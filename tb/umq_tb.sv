@@ -1724,6 +1724,310 @@ module umq_tb;
     bench_case = "";
   endtask
 
+  // row updates racing the searches of one slice
+  task automatic update_races(int s, logic [15:0] context_id);
+    logic [127:0] older;
+    logic [127:0] newer;
+    logic [127:0] filler;
+    logic [127:0] survivors [$];
+    logic [23:0] source;
+    logic [31:0] tag;
+    longint base;
+
+    // an insert on the row of a search between its row read and its removal, found by a probe
+    // five cycles later or by a search once the write-back is done
+    bench_case = "update_race";
+    for (int offset = 0; offset < 10; offset++)
+      for (int row = 0; row < 3; row++) begin
+        wait_quiet();
+        source = 24'(random_word());
+        tag = random_word();
+        older = new_header(context_id, source, tag);
+        filler = new_header(context_id, 24'(random_word()), random_word());
+        @(negedge core_clk);
+        push_insert(older, 0);
+        // the filler puts the racing insert in the half of the older header, whose rows the
+        // removal writes back
+        push_insert(filler, 0);
+        wait_inserts_sent();
+        core_cycles(8);
+        case (row)
+          0: newer = new_header(context_id, offset % 2 == 0 ? source : source ^ 24'h000082, random_word());
+          1: newer = new_header(context_id, 24'(random_word()), offset % 2 == 0 ? tag : tag ^ 32'h0000_1040);
+          default: newer = new_header(context_id, source, tag ^ 32'h0000_0041);
+        endcase
+        @(negedge core_clk);
+        base = cycle;
+        push_search(search_of(older, row == 1 && offset % 3 != 0, row == 0 && offset % 3 != 0), base + 2);
+        push_insert(newer, offset % 2 == 0, VISIBLE_AFTER, base + 2 + longint'(offset));
+        wait_quiet();
+        if (offset % 2 == 1)
+          search_isolated(search_of(newer, 0, 0));
+        search_isolated(search_of(filler, 0, 0));
+        if (model.occupancy(s) != 0)
+          fail($sformatf("offset %0d row %0d: %0d headers left in slice %0d", offset, row, s, model.occupancy(s)));
+      end
+    $display("update_race: 30 inserts on the rows of a search in slice %0d, %0d bench failures so far", s, failures);
+
+    // two searches four cycles apart in one slice while inserts on their rows want the bitmap
+    // port of each write-back
+    bench_case = "bitmap_port_race";
+    source = 24'h42_0000;
+    tag = 32'h0099_0000;
+    for (int offset = 0; offset < 12; offset++) begin
+      wait_quiet();
+      @(negedge core_clk);
+      for (int i = 0; i < 4; i++)
+        push_insert(new_header(context_id, source, tag ^ 32'(i * 65)), 0);
+      wait_inserts_sent();
+      core_cycles(8);
+      @(negedge core_clk);
+      base = cycle;
+      push_search(search_of(model.present[s][0].header, 0, 0), base + 2);
+      push_search(search_of(model.present[s][1].header, 0, 0), base + 6);
+      for (int i = 0; i < 6; i++)
+        push_insert(new_header(context_id, source, tag ^ 32'((4 + i) * 65)), 0, VISIBLE_AFTER,
+                    base + 2 + longint'(offset + i));
+      wait_quiet();
+    end
+    foreach (model.present[s][i])
+      survivors.push_back(model.present[s][i].header);
+    foreach (survivors[i])
+      search_isolated(search_of(survivors[i], 0, 0));
+    $display("bitmap_port_race: 12 offsets in slice %0d, %0d live headers searched afterwards, %0d left", s,
+             survivors.size(), model.occupancy(s));
+    if (model.occupancy(s) != 0)
+      fail($sformatf("%0d headers of slice %0d were never found", model.occupancy(s), s));
+
+    // a row bit left behind by a lost write-back becomes an extra candidate once its slot holds
+    // a header again, so the ring is refilled on other rows and one more header is searched
+    @(negedge core_clk);
+    for (int i = 0; i < SLOTS - 8; i++)
+      push_insert(new_header(context_id, 24'(random_word()), random_word()), 0);
+    wait_inserts_sent();
+    wait_quiet();
+    filler = new_header(context_id, source, tag ^ 32'(11 * 65));
+    @(negedge core_clk);
+    push_insert(filler, 0);
+    wait_inserts_sent();
+    core_cycles(8);
+    search_isolated(search_of(filler, 0, 0));
+    flush_slice(s);
+    wait_quiet();
+  endtask
+
+  // ANY_SOURCE matches in the even half of slice 0 keep its update engine on removals while a
+  // burst waits in the insert queue behind them. A and B share one key, B sent after A when
+  // second is set, and the search for the key goes out delay cycles after A is taken
+  task automatic queued_match(string name, int removals, int ahead, int behind, bit second, int delay);
+    logic [15:0] context_id;
+    logic [127:0] wild;
+    logic [127:0] a_header;
+    logic [127:0] b_header;
+    logic [15:0] id;
+    longint base;
+    longint a_cycle;
+
+    bench_case = name;
+    context_id = hashed_context(0, 9);
+    flush_slice(0);
+    wait_quiet();
+    kept_source_rows = '0;
+    kept_tag_rows = '0;
+    wild = keyed_header(context_id);
+    a_header = keyed_header(context_id);
+    b_header = row_twin(a_header, '0);
+
+    // slots 0 to 9, the wildcard targets on the even ones
+    @(negedge core_clk);
+    for (int i = 0; i < 5; i++) begin
+      push_insert(row_twin(wild, '0), 0);
+      push_insert(filler_header(context_id), 0);
+    end
+    wait_inserts_sent();
+    wait_quiet();
+
+    @(negedge core_clk);
+    base = cycle;
+    for (int i = 0; i < removals; i++)
+      push_search(search_of(wild, 1, 0), base + 1 + longint'(i));
+    for (int i = 0; i < ahead; i++)
+      push_insert(filler_header(context_id), 0, VISIBLE_AFTER, base + 1 + longint'(removals + i));
+    push_insert(a_header, 0, VISIBLE_AFTER, base + 1 + longint'(removals + ahead));
+    for (int i = 0; i < behind; i++)
+      push_insert(filler_header(context_id), 0);
+    if (second)
+      push_insert(b_header, 0);
+
+    a_cycle = -1;
+    while (a_cycle < 0) begin
+      @(negedge core_clk);
+      foreach (model.present[0][i])
+        if (model.present[0][i].header == a_header)
+          a_cycle = longint'(model.present[0][i].accept_cycle);
+      if (cycle > base + 2000) begin
+        fail("A was never taken");
+        abandon();
+      end
+    end
+    id = next_search_id;
+    push_search(search_of(a_header, 0, 0), a_cycle + longint'(delay));
+    wait_quiet();
+    if (!answered[id] || status_of[id] != STATUS_MATCH || model.present[0].size() != 10 + ahead + behind + int'(second) - removals)
+      fail($sformatf("%0d removals, %0d inserts ahead of A, search %h %0d cycles after A: status %0d, %0d headers left",
+                     removals, ahead, id, delay, status_of[id], model.present[0].size()));
+    bench_case = "";
+  endtask
+
+  // two searches of slice 0 at consecutive cycles, one cycle behind the first of three inserts
+  // at consecutive cycles. The second search reads its rows at the compare of the first, twelve
+  // cycles after it is taken, plus one for each refusal there
+  localparam int COMPARE_REFUSALS = 0;
+
+  task automatic compare_refusal();
+    logic [15:0] context_id;
+    logic [127:0] target;
+    logic [127:0] absent;
+    logic [15:0] first_id;
+    longint base;
+
+    bench_case = "compare_refusal";
+    context_id = hashed_context(0, 10);
+    flush_slice(0);
+    wait_quiet();
+    kept_source_rows = '0;
+    kept_tag_rows = '0;
+    target = keyed_header(context_id);
+    absent = keyed_header(context_id);
+    @(negedge core_clk);
+    push_insert(target, 0);
+    wait_inserts_sent();
+    wait_quiet();
+    core_cycles(16);
+
+    @(negedge core_clk);
+    base = cycle;
+    for (int i = 0; i < 3; i++)
+      push_insert(filler_header(context_id), 0, VISIBLE_AFTER, base + 2 + longint'(i));
+    first_id = next_search_id;
+    push_search(search_of(absent, 0, 0), base + 3);
+    push_search(search_of(target, 0, 0), base + 4);
+    wait_quiet();
+    if (status_of[first_id] != STATUS_MISS || latency_of[first_id] != IDLE_LATENCY)
+      fail($sformatf("first search answered status %0d after %0d cycles, expected no match after %0d",
+                     status_of[first_id], latency_of[first_id], IDLE_LATENCY));
+    if (status_of[first_id + 16'd1] != STATUS_MATCH || latency_of[first_id + 16'd1] != IDLE_LATENCY + 3 + COMPARE_REFUSALS)
+      fail($sformatf("second search answered status %0d after %0d cycles, expected a match after %0d",
+                     status_of[first_id + 16'd1], latency_of[first_id + 16'd1], IDLE_LATENCY + 3 + COMPARE_REFUSALS));
+    bench_case = "";
+  endtask
+
+  // an ANY_TAG match on an even slot of slice 0, taken two cycles before the first of four
+  // inserts at consecutive cycles, leaves the even update engine a tag-side clear whose write
+  // step comes when the odd engine is between its read and write. An ANY_TAG search that asks
+  // for its rows then reads only source rows and keeps the idle latency
+  task automatic removal_side();
+    logic [15:0] context_id;
+    logic [127:0] matched;
+    logic [127:0] target;
+    logic [15:0] second_id;
+    longint base;
+
+    bench_case = "removal_side";
+    context_id = hashed_context(0, 11);
+    flush_slice(0);
+    wait_quiet();
+    kept_source_rows = '0;
+    kept_tag_rows = '0;
+    matched = keyed_header(context_id);
+    target = keyed_header(context_id);
+    @(negedge core_clk);
+    push_insert(matched, 0);
+    push_insert(target, 0);
+    wait_inserts_sent();
+    wait_quiet();
+    core_cycles(16);
+
+    @(negedge core_clk);
+    base = cycle;
+    push_search(search_of(matched, 0, 1), base + 2);
+    for (int i = 0; i < 4; i++)
+      push_insert(filler_header(context_id), 0, VISIBLE_AFTER, base + 4 + longint'(i));
+    second_id = next_search_id;
+    push_search(search_of(target, 0, 1), base + 11);
+    wait_quiet();
+    if (status_of[second_id] != STATUS_MATCH || latency_of[second_id] != IDLE_LATENCY)
+      fail($sformatf("ANY_TAG search answered status %0d after %0d cycles, expected a match after %0d",
+                     status_of[second_id], latency_of[second_id], IDLE_LATENCY));
+    bench_case = "";
+  endtask
+
+  // a match on an even slot of slice 0 writes its held rows back in the cycle in which the even
+  // update engine waits to write an insert on the same tag row. Once the slot of the match holds
+  // a header again, a bit that the engine put back in that row is an extra candidate of a later
+  // search on the row
+  task automatic writeback_snoop();
+    logic [15:0] context_id;
+    logic [127:0] matched;
+    logic [127:0] filler;
+    logic [127:0] racing;
+    logic [127:0] reused;
+    logic [127:0] probed;
+    logic [15:0] id;
+    longint base;
+
+    bench_case = "writeback_snoop";
+    context_id = hashed_context(0, 12);
+    flush_slice(0);
+    wait_quiet();
+    kept_source_rows = '0;
+    kept_tag_rows = '0;
+    matched = keyed_header(context_id);
+    reused = keyed_header(context_id);
+    racing = new_header(context_id, header_source(matched) ^ 24'h000001, header_tag(matched) ^ 32'h0000_0041);
+    probed = new_header(context_id, header_source(reused), header_tag(matched) ^ 32'h0000_1040);
+    filler = filler_header(context_id);
+    @(negedge core_clk);
+    push_insert(matched, 0);
+    push_insert(filler, 0);
+    wait_inserts_sent();
+    wait_quiet();
+    core_cycles(16);
+
+    @(negedge core_clk);
+    base = cycle;
+    push_search(search_of(matched, 0, 0), base + 2);
+    push_insert(racing, 0, VISIBLE_AFTER, base + 3);
+    wait_quiet();
+    @(negedge core_clk);
+    push_search(search_of(filler, 0, 0));
+    push_search(search_of(racing, 0, 0));
+    wait_quiet();
+
+    // around the ring to the slot of the match
+    @(negedge core_clk);
+    while (model.allocated[0] + longint'(insert_queue.size()) < SLOTS)
+      push_insert(filler_header(context_id), 0);
+    wait_inserts_sent();
+    wait_quiet();
+    core_cycles(40);
+    @(negedge core_clk);
+    push_insert(reused, 0);
+    push_insert(probed, 0);
+    wait_inserts_sent();
+    core_cycles(8);
+    id = next_search_id;
+    search_isolated(search_of(probed, 0, 0));
+    if (status_of[id] != STATUS_MATCH || latency_of[id] != IDLE_LATENCY)
+      fail($sformatf("search %h answered status %0d after %0d cycles, expected a match after %0d", id, status_of[id],
+                     latency_of[id], IDLE_LATENCY));
+    flush_slice(0);
+    wait_quiet();
+    kept_source_rows = '0;
+    kept_tag_rows = '0;
+    bench_case = "";
+  endtask
+
   // colliding headers, row updates racing a search, long walks
   task automatic test_collide();
     logic [15:0] context_id;
@@ -1733,7 +2037,6 @@ module umq_tb;
     logic [127:0] newer;
     logic [127:0] filler;
     logic [127:0] family [$];
-    logic [127:0] survivors [$];
     logic [23:0] source;
     logic [31:0] tag;
     longint base;
@@ -1773,86 +2076,8 @@ module umq_tb;
         search_isolated(search_of(filler, 1, 1));
     end
 
-    // an insert on the row of a search between its row read and its removal, found by a probe
-    // five cycles later or by a search once the write-back is done
-    bench_case = "update_race";
-    for (int offset = 0; offset < 10; offset++)
-      for (int row = 0; row < 3; row++) begin
-        wait_quiet();
-        source = 24'(random_word());
-        tag = random_word();
-        older = new_header(context_id, source, tag);
-        filler = new_header(context_id, 24'(random_word()), random_word());
-        @(negedge core_clk);
-        push_insert(older, 0);
-        // the filler puts the racing insert in the half of the older header, whose rows the
-        // removal writes back
-        push_insert(filler, 0);
-        wait_inserts_sent();
-        core_cycles(8);
-        case (row)
-          0: newer = new_header(context_id, offset % 2 == 0 ? source : source ^ 24'h000082, random_word());
-          1: newer = new_header(context_id, 24'(random_word()), offset % 2 == 0 ? tag : tag ^ 32'h0000_1040);
-          default: newer = new_header(context_id, source, tag ^ 32'h0000_0041);
-        endcase
-        @(negedge core_clk);
-        base = cycle;
-        push_search(search_of(older, row == 1 && offset % 3 != 0, row == 0 && offset % 3 != 0), base + 2);
-        push_insert(newer, offset % 2 == 0, VISIBLE_AFTER, base + 2 + longint'(offset));
-        wait_quiet();
-        if (offset % 2 == 1)
-          search_isolated(search_of(newer, 0, 0));
-        search_isolated(search_of(filler, 0, 0));
-        if (model.occupancy(1) != 0)
-          fail($sformatf("offset %0d row %0d: %0d headers left in slice 1", offset, row, model.occupancy(1)));
-      end
-    $display("update_race: 30 inserts on the rows of a search, %0d bench failures so far", failures);
+    update_races(1, context_id);
 
-    // two searches four cycles apart in one slice while inserts on their rows want the bitmap
-    // port of each write-back
-    bench_case = "bitmap_port_race";
-    source = 24'h42_0000;
-    tag = 32'h0099_0000;
-    for (int offset = 0; offset < 12; offset++) begin
-      wait_quiet();
-      @(negedge core_clk);
-      for (int i = 0; i < 4; i++)
-        push_insert(new_header(context_id, source, tag ^ 32'(i * 65)), 0);
-      wait_inserts_sent();
-      core_cycles(8);
-      @(negedge core_clk);
-      base = cycle;
-      push_search(search_of(model.present[1][0].header, 0, 0), base + 2);
-      push_search(search_of(model.present[1][1].header, 0, 0), base + 6);
-      for (int i = 0; i < 6; i++)
-        push_insert(new_header(context_id, source, tag ^ 32'((4 + i) * 65)), 0, VISIBLE_AFTER,
-                    base + 2 + longint'(offset + i));
-      wait_quiet();
-    end
-    foreach (model.present[1][i])
-      survivors.push_back(model.present[1][i].header);
-    foreach (survivors[i])
-      search_isolated(search_of(survivors[i], 0, 0));
-    $display("bitmap_port_race: 12 offsets, %0d live headers searched afterwards, %0d left", survivors.size(),
-             model.occupancy(1));
-    if (model.occupancy(1) != 0)
-      fail($sformatf("%0d headers of slice 1 were never found", model.occupancy(1)));
-
-    // a row bit left behind by a lost write-back becomes an extra candidate once its slot holds
-    // a header again, so the ring is refilled on other rows and one more header is searched
-    @(negedge core_clk);
-    for (int i = 0; i < SLOTS - 8; i++)
-      push_insert(new_header(context_id, 24'(random_word()), random_word()), 0);
-    wait_inserts_sent();
-    wait_quiet();
-    filler = new_header(context_id, source, tag ^ 32'(11 * 65));
-    @(negedge core_clk);
-    push_insert(filler, 0);
-    wait_inserts_sent();
-    core_cycles(8);
-    search_isolated(search_of(filler, 0, 0));
-    flush_slice(1);
-    wait_quiet();
 
     // long walks over colliding rows, wildcards and context compare
     bench_case = "long_walk";
@@ -1899,6 +2124,16 @@ module umq_tb;
     ring_walk(2);
     for (int s = 0; s < SLICES; s++)
       removal_wait(s);
+    update_races(0, hashed_context(0, 0));
+    for (int ahead = 5; ahead <= 9; ahead++) begin
+      for (int delay = VISIBLE_AFTER; delay <= 8; delay++)
+        queued_match("queued_order", 2, ahead, 1, 1, delay);
+      for (int delay = VISIBLE_AFTER; delay <= 9; delay++)
+        queued_match("queued_landing", 4, ahead, 0, 0, delay);
+    end
+    compare_refusal();
+    removal_side();
+    writeback_snoop();
     model.timing_checks = 0;
 
     // random traffic over colliding pools
