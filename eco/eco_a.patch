@@ -647,19 +647,22 @@ diff -ruN a/tb/umq_tb.sv b/tb/umq_tb.sv
    endtask
  
    // colliding pairs in chosen subtrees of the find-first trees, first at or after the ring head
-@@ -1882,7 +2000,10 @@
-   // two searches of slice 0 at consecutive cycles, one cycle behind the first of three inserts
+@@ -1883,8 +2001,12 @@
    // at consecutive cycles. The second search reads its rows at the compare of the first, twelve
-   // cycles after it is taken, plus one for each refusal there
+   // cycles after it is taken, plus one for each refusal there and, after an ANY_TAG match of the
+   // first, one for each refusal at its resolve
 -  localparam int COMPARE_REFUSALS = 0;
+-  localparam int RESOLVE_REFUSALS = 0;
 +  // with the insert priority state set by the three full staging entries, the update engines
 +  // are at a read and a write step at the compare of the first search and off their steps at
-+  // its resolve, where the second search asks again
++  // its resolve, where the second search asks again. A removal of the first search at the
++  // resolve that writes back a side the second reads refuses it once more
 +  localparam int COMPARE_REFUSALS = 1;
++  localparam int RESOLVE_REFUSALS = 1;
  
-   task automatic compare_refusal();
+   task automatic compare_refusal(bit first_matches);
      logic [15:0] context_id;
-@@ -2246,6 +2367,8 @@
+@@ -2252,6 +2374,8 @@
      model.timing_checks = 0;
      $display("latency checks: %0d timed, %0d exact (%0d of them no-match), largest latency %0d", model.timed_checks,
               model.exact_checks, model.exact_misses, model.latency_max);

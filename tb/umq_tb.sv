@@ -1881,25 +1881,30 @@ module umq_tb;
 
   // two searches of slice 0 at consecutive cycles, one cycle behind the first of three inserts
   // at consecutive cycles. The second search reads its rows at the compare of the first, twelve
-  // cycles after it is taken, plus one for each refusal there
+  // cycles after it is taken, plus one for each refusal there and, after an ANY_TAG match of the
+  // first, one for each refusal at its resolve
   localparam int COMPARE_REFUSALS = 0;
+  localparam int RESOLVE_REFUSALS = 0;
 
-  task automatic compare_refusal();
+  task automatic compare_refusal(bit first_matches);
     logic [15:0] context_id;
     logic [127:0] target;
-    logic [127:0] absent;
+    logic [127:0] first;
     logic [15:0] first_id;
     longint base;
+    int expected;
 
-    bench_case = "compare_refusal";
+    bench_case = first_matches ? "compare_refusal_match" : "compare_refusal";
     context_id = hashed_context(0, 10);
     flush_slice(0);
     wait_quiet();
     kept_source_rows = '0;
     kept_tag_rows = '0;
     target = keyed_header(context_id);
-    absent = keyed_header(context_id);
+    first = keyed_header(context_id);
     @(negedge core_clk);
+    if (first_matches)
+      push_insert(first, 0);
     push_insert(target, 0);
     wait_inserts_sent();
     wait_quiet();
@@ -1910,15 +1915,17 @@ module umq_tb;
     for (int i = 0; i < 3; i++)
       push_insert(filler_header(context_id), 0, VISIBLE_AFTER, base + 2 + longint'(i));
     first_id = next_search_id;
-    push_search(search_of(absent, 0, 0), base + 3);
+    push_search(search_of(first, 0, first_matches), base + 3);
     push_search(search_of(target, 0, 0), base + 4);
     wait_quiet();
-    if (status_of[first_id] != STATUS_MISS || latency_of[first_id] != IDLE_LATENCY)
-      fail($sformatf("first search answered status %0d after %0d cycles, expected no match after %0d",
-                     status_of[first_id], latency_of[first_id], IDLE_LATENCY));
-    if (status_of[first_id + 16'd1] != STATUS_MATCH || latency_of[first_id + 16'd1] != IDLE_LATENCY + 3 + COMPARE_REFUSALS)
+    if (status_of[first_id] != (first_matches ? STATUS_MATCH : STATUS_MISS) || latency_of[first_id] != IDLE_LATENCY)
+      fail($sformatf("first search answered status %0d after %0d cycles, expected status %0d after %0d",
+                     status_of[first_id], latency_of[first_id], first_matches ? STATUS_MATCH : STATUS_MISS,
+                     IDLE_LATENCY));
+    expected = IDLE_LATENCY + 3 + COMPARE_REFUSALS + (first_matches ? RESOLVE_REFUSALS : 0);
+    if (status_of[first_id + 16'd1] != STATUS_MATCH || latency_of[first_id + 16'd1] != expected)
       fail($sformatf("second search answered status %0d after %0d cycles, expected a match after %0d",
-                     status_of[first_id + 16'd1], latency_of[first_id + 16'd1], IDLE_LATENCY + 3 + COMPARE_REFUSALS));
+                     status_of[first_id + 16'd1], latency_of[first_id + 16'd1], expected));
     bench_case = "";
   endtask
 
@@ -2039,7 +2046,6 @@ module umq_tb;
     logic [127:0] family [$];
     logic [23:0] source;
     logic [31:0] tag;
-    longint base;
     search_t request;
 
     context_id = hashed_context(1, 0);
@@ -2077,7 +2083,6 @@ module umq_tb;
     end
 
     update_races(1, context_id);
-
 
     // long walks over colliding rows, wildcards and context compare
     bench_case = "long_walk";
@@ -2131,7 +2136,8 @@ module umq_tb;
       for (int delay = VISIBLE_AFTER; delay <= 9; delay++)
         queued_match("queued_landing", 4, ahead, 0, 0, delay);
     end
-    compare_refusal();
+    compare_refusal(0);
+    compare_refusal(1);
     removal_side();
     writeback_snoop();
     model.timing_checks = 0;
