@@ -68,7 +68,7 @@ ECO_APPLY = flow/lib/eco_apply.tcl
 define eco_apply
 # the stage writes the routed database (5_route); the routed repair and the final stage
 # are the base flow's
-$(call eco_results,$(1),$(2))/5_route.odb: $(3) $(basename $(3)).spef $(ECO_DIR)/$(2)/$(1)/edits.tcl $(ECO_APPLY) flow/lib/eco_guides.tcl scripts/spef_without.py $(ROUTE_REPAIR)
+$(call eco_results,$(1),$(2))/5_route.odb: $(3) $(basename $(3)).spef $(ECO_DIR)/$(2)/$(1)/edits.tcl $(ECO_APPLY) flow/lib/eco_route.tcl scripts/spef_without.py $(ROUTE_REPAIR)
 	@mkdir -p $(call eco_results,$(1),$(2))
 	cp $(3) $(call eco_results,$(1),$(2))/6_0_base.odb
 	cp $(basename $(3)).sdc $(call eco_results,$(1),$(2))/6_0_base.sdc

@@ -16,7 +16,6 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 source $::env(PLATFORM_DIR)/fastroute.tcl
-global_route -start_incremental
 
 set ::touched {}
 proc touch {net} {
@@ -168,6 +167,7 @@ foreach cell $::eco_cells {
 }
 
 set new_flops {}
+set ::stitches {}
 foreach flop $::eco_flops {
   lassign $flop name master pins clock
   regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt
@@ -389,7 +389,7 @@ foreach entry $new_flops {
   }
   if {$best eq ""} { utl::error FLW 984 "no clock leaf for [$flop getName]" }
   [$flop findITerm CLK] connect $best
-  touch $best
+  dict lappend ::stitches [$best getName] [$flop getName]
 
   set neighbour ""
   foreach inst [$block getInsts] {
@@ -517,19 +517,56 @@ foreach inst $created {
 report_worst_slack -max -digits 1
 
 # repair on estimates alone: the resizer stops with EST-0104 on parasitics read from a SPEF.
-# Setup is repaired by sizing up and threshold voltage swaps only, which add no cell; every
-# net is routed again below, so the base's extracted parasitics no longer stand for the
-# routed timing either (run e03: ECO A's placed slice from -56.5 ps to +1.3 ps on estimates
-# with 21 cells resized), then hold
+# Setup is repaired by sizing up and threshold voltage swaps only, which add no cell (run
+# e03: ECO A's placed slice from -56.5 ps to +1.3 ps on estimates with 21 cells resized),
+# then hold
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
+
 # slew and capacitance of the new drivers first: run e03's ECO B at the top drove the new
 # control register's output to all four slices from an INVx1 (56 fF, 612 ps at sign-off);
 # on estimates repair_design found that miss and nothing else there, and nothing on the
 # ECO slice
 repair_design
 repair_timing -setup -setup_margin 0 -sequence "sizeup,vt_swap" -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
-repair_timing -hold -hold_margin 0 -max_buffer_percent 0.2
+
+# hold is repaired only when a path through a changed net misses it: on estimates the
+# unchanged base has endpoints below zero that its sign-off passes (run e02: -16.6 ps)
+proc change_misses_hold {} {
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net ne "NULL" && [dict exists $::touched [$net getName]]} { return 1 }
+    }
+  }
+  return 0
+}
+if {[change_misses_hold]} {
+  repair_timing -hold -hold_margin 0 -max_buffer_percent 0.2
+} else {
+  utl::info FLW 960 "no path through the change misses hold on estimates"
+}
+
+# the clock tree's cells and the base's sinks keep their outlines, so that every clock wire
+# stays where it is: a resize there goes back to the base's cell, a threshold voltage swap
+# stands. Marked don't-touch instead, the flops took no hold buffer at their inputs (run
+# e07: RSZ-3009 at a new scan link)
+set function {_ASAP7_75t_(L|R|SL)$}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $before [$inst getName]]} continue
+    set old [lindex [dict get $before [$inst getName]] 0]
+    set now [[$inst getMaster] getName]
+    if {[regsub $function $old {}] ne [regsub $function $now {}]} {
+      $inst swapMaster [$db findMaster $old]
+      utl::info FLW 957 "[$inst getName]: $now back to $old on the clock tree"
+    }
+  }
+}
 
 # new and resized cells, legalized with every other cell held
 proc legalize_changed {block before} {
@@ -602,174 +639,6 @@ proc crossing_nets {block free margin} {
   }
   return $found
 }
-# every signal and clock net is routed again. With the base's wires kept and only the
-# changed nets routed, the router stalled in every guide setting tried (run e02: ECO A at
-# 3,873 violations, ECO B at 2,175 to 2,737, on lines at its worker edges, far from the new
-# cells); with every net routed again it reached none in the probe of run e02. Placement,
-# the clock tree's cells, macros, pins and the supply grid stay as they are.
-set kept 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && ![dict exists $::touched [$net getName]]} {
-    touch $net
-    incr kept
-  }
-}
-utl::info FLW 999 "$kept nets that the change leaves alone are routed again as well"
-
-set rerouted 0
-dict for {name flag} $::touched {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr rerouted
-}
-utl::info FLW 987 "$rerouted nets to route again"
-# the incremental global route's end keeps every wire; with a pin_access before it, it
-# routes every net again and takes every wire off (counted on the base slice in run e02)
-global_route -end_incremental
-
-# guides for the router's retry below: a full global route in a session of its own on a
-# copy of this database (eco_guides.tcl), for the nets to route; a kept net that has wires
-# and no guides takes guides of its own wires. Run e02: with kept nets, ECO A on the base
-# slice stalled at 3,873 router violations (2,126 shorts between a changed and a kept net,
-# on lines at the router's worker edges); with guides one cell wider, at 4,380
-# the global route cells that a span covers
-proc gcell_span {lo hi lines end} {
-  set first [lindex $lines [expr {max([lsearch -sorted -integer -bisect $lines $lo], 0)}]]
-  set index [lsearch -sorted -integer -bisect $lines [expr {$hi - 1}]]
-  set last [expr {$index + 1 < [llength $lines] ? [lindex $lines [expr {$index + 1}]] : $end}]
-  return [list $first $last]
-}
-
-proc add_guide {net layer via_layer x0 y0 x1 y1 term} {
-  set tech [[ord::get_db] getTech]
-  set via [expr {$via_layer eq "" ? "NULL" : [$tech findLayer $via_layer]}]
-  set made [odb::dbGuide_create $net [$tech findLayer $layer] $via [odb::new_Rect $x0 $y0 $x1 $y1] 0]
-  if {$term} { $made setIsConnectedToTerm 1 }
-}
-
-proc wire_guides {net gx gy die} {
-  set guides {}
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  $itr begin [$net getWire]
-  while {[$itr getNextPath $path]} {
-    while {[$itr getNextShape $shape]} {
-      set box [$shape cget -shape]
-      lassign [gcell_span [$box xMin] [$box xMax] $gx [$die xMax]] x0 x1
-      lassign [gcell_span [$box yMin] [$box yMax] $gy [$die yMax]] y0 y1
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} { set via [$box getVia] }
-        set top [[$via getTopLayer] getName]
-        dict set guides [list [[$via getBottomLayer] getName] $top $x0 $y0 $x1 $y1] 1
-        dict set guides [list $top $top $x0 $y0 $x1 $y1] 1
-      } else {
-        set layer [[$box getTechLayer] getName]
-        dict set guides [list $layer $layer $x0 $y0 $x1 $y1] 1
-      }
-    }
-  }
-  foreach guide [dict keys $guides] {
-    lassign $guide layer via_layer x0 y0 x1 y1
-    # pins are on M1, whose guides the global route connects to the layer above
-    if {$layer eq "M1"} {
-      add_guide $net M1 M2 $x0 $y0 $x1 $y1 1
-    } else {
-      add_guide $net $layer $via_layer $x0 $y0 $x1 $y1 0
-    }
-  }
-  return [dict size $guides]
-}
-
-proc guide_nets {stem} {
-  set block [ord::get_db_block]
-  set results $::env(RESULTS_DIR)
-  write_db $results/$stem.odb
-  set names [open $results/$stem.nets w]
-  foreach name [dict keys $::touched] { puts $names $name }
-  close $names
-  set ::env(ECO_GUIDE_DB) $results/$stem.odb
-  set ::env(ECO_GUIDE_NETS) $results/$stem.nets
-  set ::env(ECO_GUIDE_OUT) $results/$stem.guides
-  file delete -force $results/$stem.guides
-  if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-      $::eco_script_dir/eco_guides.tcl > $::env(LOG_DIR)/$stem.log 2>@1} message]
-      || ![file exists $results/$stem.guides]} {
-    utl::error FLW 998 "the global route of the nets to route stopped, see $::env(LOG_DIR)/$stem.log"
-  }
-  file delete -force $results/$stem.odb
-
-  dict for {name flag} $::touched {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} { $net clearGuides }
-  }
-  set routed 0
-  set stream [open $results/$stem.guides]
-  foreach line [split [string trim [read $stream]] "\n"] {
-    if {$line eq ""} continue
-    lassign $line name layer via_layer x0 y0 x1 y1 term
-    add_guide [$block findNet $name] $layer $via_layer $x0 $y0 $x1 $y1 $term
-    incr routed
-  }
-  close $stream
-
-  set grid [$block getGCellGrid]
-  set gx [$grid getGridX]
-  set gy [$grid getGridY]
-  set die [$block getDieArea]
-  set kept 0
-  set made 0
-  foreach net [$block getNets] {
-    if {[dict exists $::touched [$net getName]]} continue
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    if {[llength [$net getGuides]]} continue
-    incr made [wire_guides $net $gx $gy $die]
-    incr kept
-  }
-  utl::info FLW 996 "$routed guides of the global route for the nets to route, $made guides of their own wires for $kept nets without guides that keep their wires"
-}
-# every net takes the guides of a full global route in this session, and the repair reads
-# its parasitics, as in the base flow's global route stage. Run e03: on placement estimates
-# the scan enable tree read +63 ps, and after the router had put its last net on M2 and M3
-# the routed slice read -2.0 ps and 334 ps of slew
-global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -violators
-repair_design -slew_margin 20
-report_new_cells $block $before
-global_route -start_incremental
-legalize_changed $block $before
-global_route -end_incremental
-
-# setup only: on these parasitics the pool SRAMs' write data read -54 ps of setup where
-# the routed slice of run e03 met it, and a hold repair with the base flow's 10 ps margin
-# took it to -28 ps (run e04's first try)
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -sequence "sizeup,vt_swap" -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
-report_new_cells $block $before
-global_route -start_incremental
-legalize_changed $block $before
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -violators
-
-set bare {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {![llength [$net getGuides]]} { lappend bare [$net getName] }
-}
-if {[llength $bare]} {
-  utl::error FLW 967 "eco $stem: [llength $bare] nets without guides after the global route, such as [lrange $bare 0 4]"
-}
-
 set added 0
 set moved 0
 set resized 0
@@ -784,9 +653,12 @@ foreach inst [$block getInsts] {
   }
   lassign [dict get $before $name] master x y
   set changed 0
-  if {$master ne [[$inst getMaster] getName]} {
+  set now [[$inst getMaster] getName]
+  if {$master ne $now} {
     incr resized
-    set changed 1
+    # a threshold voltage twin has the same outline and pin shapes, so its wires stay
+    set function {_ASAP7_75t_(L|R|SL)$}
+    if {[regsub $function $master {}] ne [regsub $function $now {}]} { set changed 1 }
   }
   if {[list $x $y] ne [$inst getLocation]} {
     incr moved
@@ -807,25 +679,38 @@ if {$total > $::env(ECO_BUDGET)} {
   utl::error FLW 980 "eco $stem: $total cells added or moved, over the budget of $::env(ECO_BUDGET)"
 }
 
-
-# the netlist is final here, and its proof need not wait for the router
-write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/6_final_logic.v
 write_db $::env(RESULTS_DIR)/6_eco_placed.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_placed.sdc
 
-proc route {} {
-  set arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
-  if {[info exists ::env(OR_SEED)]} { lappend arguments -or_seed $::env(OR_SEED) }
-  detailed_route {*}$arguments
+# each router call runs in a session of its own (flow/lib/eco_route.tcl): a call that the
+# router stops leaves state behind that the next call in the same session inherits (run
+# e07: ECO A stayed at 590 markers after two stops, where a fresh session ended at 39)
+proc route_session {mode label in out nets passes} {
+  set results $::env(RESULTS_DIR)
+  set stream [open $results/6_eco_$label.nets w]
+  foreach name $nets { puts $stream $name }
+  close $stream
+  set ::env(ECO_ROUTE_MODE) $mode
+  set ::env(ECO_ROUTE_IN) $in
+  set ::env(ECO_ROUTE_OUT) $out
+  set ::env(ECO_ROUTE_NETS) $results/6_eco_$label.nets
+  set ::env(ECO_ROUTE_PASSES) $passes
+  set ::env(ECO_ROUTE_DRC) $::env(REPORTS_DIR)/eco_route_drc_$label.rpt
+  file delete -force $::env(ECO_ROUTE_DRC)
+  set log $::env(LOG_DIR)/6_eco_$label.log
+  set failed [catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::eco_script_dir/eco_route.tcl > $log 2>@1} message]
+  return [list $failed $log]
 }
 
 # a pin without an access point stops the router with DRT-1231, which names the pin in
-# the log (run c06's slice under ECO A and under ECO B: the scan enable pin of an untouched
-# flop whose net keeps its wires, with no new cell within 2 um; run e02: the same on the base
-# slice with no change at all, and pin_access finds an access point there); the signal nets with wires
-# over that pin's cell go too, and the router runs again, at most four times
-proc blocked_pin {} {
-  set stream [open $::env(LOG_DIR)/6_eco.log]
+# the log, on a net that the change leaves alone: the scan enable pins of
+# resp_header[64]_reg and rejected_odd[8]_reg, whose pin shape includes M2, in every run on
+# the routed base, also with no change and on the router's own database (runs e01, e02,
+# e06). The pin's net is routed again, and at the second stop at the same cell every signal
+# net with wires over the cell as well, at most six times in all
+proc blocked_pin {log} {
+  set stream [open $log]
   set text [read $stream]
   close $stream
   set found ""
@@ -834,69 +719,123 @@ proc blocked_pin {} {
   }
   return $found
 }
-set attempt 0
-while {[catch route message]} {
-  incr attempt
-  set pin [blocked_pin]
-  utl::warn FLW 988 "detailed routing stopped: $message[expr {$pin ne "" ? " at $pin" : ""}]"
-  if {$pin eq "" || $attempt > 4} {
-    utl::error FLW 995 "eco $stem: detailed routing stopped ($message) after $attempt tries"
-  }
-  set inst_name [file dirname $pin]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-  if {$inst eq "NULL"} { utl::error FLW 995 "eco $stem: no instance $inst_name for the blocked pin" }
-  set around [crossing_nets $block [dict create [$inst getName] 1] 270]
-  foreach net $around {
-    odb::dbWire_destroy [$net getWire]
-    touch $net
-  }
-  # without guides the router leaves these nets without wires (c06's slice under ECO B: 52
-  # nets)
-  guide_nets 6_eco_guides_$attempt
-  utl::info FLW 989 "[llength $around] nets with wires over [$inst getName] to route again"
-}
 
-set violations 0
-if {[file exists $::env(REPORTS_DIR)/eco_route_drc.rpt]} {
-  set stream [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
-  set violations [regexp -all {violation type} [read $stream]]
+proc report_violations {report} {
+  if {![file exists $report]} { return 0 }
+  set stream [open $report]
+  set count [regexp -all {violation type} [read $stream]]
   close $stream
+  return $count
 }
-utl::info FLW 990 "eco $stem: $violations routing violations"
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-      && [$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
+
+# routes NETS again from the database IN into OUT, with the stops' nets added; returns the
+# nets routed again
+proc route_nets {label in out nets passes} {
+  set block [ord::get_db_block]
+  set blocked {}
+  for {set attempt 1} {1} {incr attempt} {
+    lassign [route_session route $label $in $out $nets $passes] failed log
+    if {!$failed} break
+    set pin [blocked_pin $log]
+    if {$pin eq "" || $attempt > 6} {
+      utl::error FLW 995 "eco $::stem: the router stopped in $label, see $log"
+    }
+    utl::warn FLW 988 "$label: the router stopped at $pin"
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} { utl::error FLW 995 "eco $::stem: no instance for the blocked pin $pin" }
+    if {[lsearch -exact $blocked [$inst getName]] < 0} {
+      set around [list [[$inst findITerm [file tail $pin]] getNet]]
+    } else {
+      set around [crossing_nets $block [dict create [$inst getName] 1] 270]
+    }
+    lappend blocked [$inst getName]
+    foreach net $around {
+      touch $net
+      lappend nets [$net getName]
+    }
+    utl::info FLW 989 "$label: [llength $around] nets at [$inst getName] to route again"
+  }
+  return $nets
+}
+
+# the signal nets in the router's markers
+proc marker_nets {report} {
+  set block [ord::get_db_block]
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set found {}
+  foreach {all sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+    # split by hand, since a list would take the backslashes out of escaped names
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![string match net:* $source]} continue
+      set net [$block findNet [string range $source 4 end]]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      dict set found [$net getName] 1
+    }
+  }
+  return [dict keys $found]
+}
+
+set nets {}
+set clock_nets 0
+dict for {name flag} $::touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getSigType] eq "CLOCK"} {
+    if {![dict exists $::stitches $name]} {
+      utl::error FLW 962 "eco $stem: clock net $name has changed pins"
+    }
+    incr clock_nets
+    continue
+  }
+  lappend nets $name
+}
+utl::info FLW 999 "eco $stem: [llength $nets] signal nets with changed pins to route again, $clock_nets clock leaves with new flops to join"
+
+# the router leaves nets with wires in place, so a new pin under a kept net's wire stays
+# shorted (run e06: 39 markers after seven passes, 23 of them shorts on M2 between a kept
+# net and a new cell's pin). The first call is cut short; the signal nets in its markers,
+# kept ones included, then lose their wires and are routed again, at most twice
+set database 6_eco_placed.odb
+set report ""
+set routed {}
+if {[llength $nets]} {
+  foreach name [route_nets signal $database 6_eco_signal.odb $nets 12] { dict set routed $name 1 }
+  set database 6_eco_signal.odb
+  set report $::env(REPORTS_DIR)/eco_route_drc_signal.rpt
+  for {set round 2} {$round <= 3 && [report_violations $report] > 0} {incr round} {
+    set nets [marker_nets $report]
+    if {![llength $nets]} break
+    set kept 0
+    foreach name $nets {
+      if {![dict exists $routed $name]} { incr kept }
+    }
+    utl::info FLW 958 "eco $stem: [llength $nets] signal nets in the router's [report_violations $report] markers routed again, $kept of them kept until now"
+    foreach name [route_nets signal_$round $database 6_eco_signal_$round.odb $nets $::env(ECO_ROUTE_ITERATIONS)] {
+      dict set routed $name 1
+    }
+    set database 6_eco_signal_$round.odb
+    set report $::env(REPORTS_DIR)/eco_route_drc_signal_$round.rpt
   }
 }
-utl::info FLW 993 "eco $stem: [llength $unrouted] nets without wires[expr {[llength $unrouted] ? ", such as [lrange $unrouted 0 4]" : ""}]"
 
-# a database with router violations or nets without wires is written for inspection as
-# 6_eco_failed, and the stage then stops; a clean one is written as the routed database
-# (5_route), which the routed repair and the final stage of the base flow take from here
-set failed [expr {$violations > 0 || [llength $unrouted] > 0}]
-set out [expr {$failed ? "6_eco_failed" : "5_route"}]
-
-filler_placement $::env(FILL_CELLS)
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-global_connect
-
-# written before the extraction, which re-encodes the wires and drops the router's patches
-write_db $::env(RESULTS_DIR)/$out.odb
-write_def $::env(RESULTS_DIR)/$out.def
-write_verilog $::env(RESULTS_DIR)/$out.v
-write_sdc -no_timestamp $::env(RESULTS_DIR)/$out.sdc
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/$out.spef
-read_spef $::env(RESULTS_DIR)/$out.spef
-utl::info FLW 991 "eco $stem: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
-report_tns -digits 1
-report_check_types -max_slew -max_capacitance -violators
-if {$failed} {
-  utl::error FLW 994 "eco $stem: $violations routing violations and [llength $unrouted] nets without wires; the database is $out.odb"
+if {[dict size $::stitches]} {
+  set stream [open $::env(RESULTS_DIR)/6_eco_stitches.txt w]
+  dict for {leaf flops} $::stitches { puts $stream "$leaf [join $flops { }]" }
+  close $stream
+  set ::env(ECO_ROUTE_STITCHES) $::env(RESULTS_DIR)/6_eco_stitches.txt
+  lassign [route_session stitch stitch $database 6_eco_stitched.odb {} $::env(ECO_ROUTE_ITERATIONS)] failed log
+  if {$failed} { utl::error FLW 995 "eco $stem: the clock leaves' router call stopped, see $log" }
+  set database 6_eco_stitched.odb
+  set report $::env(REPORTS_DIR)/eco_route_drc_stitch.rpt
 }
+
+set violations [expr {$report eq "" ? 0 : [report_violations $report]}]
+utl::info FLW 990 "eco $stem: $violations routing violations"
+utl::info FLW 954 "eco $stem: [dict size $routed] signal nets routed again, [dict size $::stitches] clock leaves joined"
+set ::env(ECO_ROUTE_VIOLATIONS) $violations
+lassign [route_session finish finish $database 5_route.odb {} 0] failed log
+catch {exec grep -E {FLW-09(9[1-4])|^tns|VIOLATED} $log} lines
+puts $lines
+if {$failed} { utl::error FLW 994 "eco $stem: the routed database was not written, see $log" }
