@@ -212,7 +212,9 @@ ECO A latency and burst stall         13 cycles of first-candidate latency (the
                                       below
 ====================================  ============================================
 
-Under ECO A an insert burst to one slice holds ``srch_ready`` low for 361 of
-573 cycles of the bench's burst, and the longest search wait is 376 cycles
-against the plan's bound of 384. A chip that sends inserts to one context at
+Under ECO A an insert burst to one slice stalls the link for 501 cycles, the
+bench's ``burst_link_stall_cycles``: the cycles of the burst in which
+``ins_ready`` or ``srch_ready`` is low (Interface document, section ECO
+revisions). The longest search wait is 376 cycles against the plan's bound
+of 384. A chip that sends inserts to one context at
 the link rate must allow for that stall on the search link.

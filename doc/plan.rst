@@ -661,15 +661,14 @@ ECO preparation
 
 Two changes arrive after netlist freeze as ECOs on the routed base database,
 each with at most 300 added or moved cells per slice and 100 at the top. The
-base flow writes the routed database that each ECO script starts from. The
-plan gives each slice one group of spare cells beside the bitmap port arbiter
-(4 scan flops) and one beside the full compare and the search queue (12 scan
-flops), and the top one beside the control registers (8 scan flops), each with
-about 24 NAND, NOR, AOI, OAI, inverter and buffer cells with tied inputs and
-partial placement blockages around it. The base flow does not place these
-groups yet, so an ECO script places its new cells in the whitespace next to
-their fan-in, and the flop counts below name the spares that each change
-would take. New flops join existing clock leaves and scan chains.
+base flow writes the routed database that each ECO script starts from. The base
+holds no spare cells: no spare group is placed at either level, and no
+placement blockage is kept for one. Each ECO places its new cells in the
+whitespace of the placed rows next to their fan-in, with every base cell
+locked, and routes them on any signal layer from M2 to M6 around the base's
+wires. New flops join existing clock leaves and scan chains. The slice's core
+is 79% used after the ECOs (run r02), so the whitespace near the arbiter and
+the search queue holds the 74 to 106 cells that a slice ECO adds.
 
 Each ECO is a patch to the frozen RTL, ``eco/eco_a.patch`` and
 ``eco/eco_b.patch``. Either applies alone, and ECO B also applies on top of
@@ -700,8 +699,7 @@ count of entries in use, which the queue already drives to the credit report,
 would save that count, but it also counts the insert at the pins and the
 entries that only wait to retire. On the workload run it set the flop often
 enough under the rated load to raise the longest first-candidate latency to
-23 cycles, against 13 with the pending count. The two new flops would take two
-of the four spare flops beside the arbiter.
+23 cycles, against 13 with the pending count.
 
 The base arbiter ranks searches above removals, but the two never ask for a
 port in the same cycle there. A search asks while its slice is idle or while
@@ -769,8 +767,8 @@ full compare        one term, the captured bit and ``srch_any_tag``      none
                     against tag bit 31 of the compared header
 ==================  ===================================================  ===========
 
-The top would take five of its eight spare flops, and each slice ten of the
-twelve beside the compare and the search queue. The term joins the tag compare in the
+The top adds five flops and each slice ten, placed in the whitespace next to
+their fan-in. The term joins the tag compare in the
 cycle of the full compare, so an excluded header is rejected, marked in the
 rejected mask and passed over like any other candidate that does not match,
 and no other stage changes. A write takes effect through the existing
@@ -804,16 +802,42 @@ The stage places each new cell at the mean of its placed neighbours and
 legalizes the new cells alone, with every other cell locked; new flops join the
 nearest leaf of their clock and the nearest scan chain. On placement estimates
 it repairs setup by sizing and threshold voltage swaps only, and hold within
-0.2% of the cells, legalizes the new and resized cells, and counts what it
-added, moved, resized and removed; it stops when the cells added and moved
-exceed the budget. It then routes every signal and clock net again: with the
-base's wires kept and only the changed nets routed, the router stalled in
-every guide setting tried (runs e01 and e02). Placement, the clock tree's
-cells, macros, pins and the supply grid stay. The routed database then goes
-through the base flow's routed repair (threshold voltage swaps made in the
-routed DEF) and final stage. ``make eco-check-*`` proves the stage's netlist
-equal to the patched resynthesis, and shows that the unchanged base netlist
-fails that proof.
+0.2% of the cells when a path through a changed net misses it. A resize of a
+clock tree cell or of a base flop is undone, so that no clock pin moves. It
+then counts what it added, moved, resized and removed, and stops when the
+cells added and moved exceed the budget.
+
+Only the nets whose pins changed lose their wires. One global route gives them
+guides, and every other net keeps its wires and has no guides, so the router
+does not move it. Each router call runs in an OpenROAD session of its own
+(``flow/lib/eco_route.tcl``), with the clock tree's double-spacing rule taken
+off for the call and the ruled wires put back unchanged after it. The first
+call is cut at 12 passes; the signal nets in its remaining markers, kept ones
+included, then lose their wires and are routed again, at most twice. A clock
+leaf that takes a new flop keeps its wires: the flop's clock pin is routed to
+the nearest base sink of the leaf, and the new wires are appended to the
+leaf's. Run e06 gives the causes that this order answers. The routed database
+then goes through the base flow's routed repair (threshold voltage swaps made
+in the routed DEF) and final stage. ``make eco-check-*`` proves the stage's
+netlist equal to the patched resynthesis, and shows that the unchanged base
+netlist fails that proof. ``make clock-wires-*`` compares every clock net of
+the base with the ECO database shape by shape.
+
+The sign-off counts as rerouted every net whose wires differ from the base's,
+new and removed nets included. Each ECO configuration's goal on that figure
+is twice the nets whose pins its ECOs change, which leaves as many again for
+the nets that the router takes up around the new cells:
+
+==========================  ===================  ======================
+Configuration               Nets with changed    Goal on
+                            pins                 ``nets_rerouted``
+==========================  ===================  ======================
+``umq_slice_eco`` (A, B)    133 + 260            at most 786
+``umq_top_eco`` (B)         105                  at most 210
+==========================  ===================  ======================
+
+ECO A changes 131 signal nets and 2 clock leaves of the slice, ECO B 250 and
+10 (counted alone on the base), and ECO B at the top 103 and 2.
 
 The shipped revision is the base with ECO A and then ECO B, signed off by
 ``signoff/umq_slice_eco.toml`` and ``signoff/umq_top_eco.toml`` (``make

@@ -67,3 +67,7 @@ the stage did not produce the figure.
    "e05", "umq_top", "ECO revision (B), on the e05 slice: SIGNOFF OPEN (ir, tool); 43 cells added", "-", "-", "met", "0", "met", "0", "0", ":doc:`e05_hold_vt`"
    "r01", "both", "release rehearsal from an empty build folder (149dbec, then two make fixes): base as c07 (slice PASS, top OPEN on tool rows, own checks pass); ECO revision as e04 (OPEN, hold)", "-", "4,716.6", "+0.010", "0", "+0.001", "-", "0", ":doc:`r01_release_rehearsal`"
    "r02", "both", "release 1.0: make signoff from an empty build folder on e01e504, 3 h 45 min: base and ECO slices PASS, base and ECO tops OPEN on the two tool drop rows only, every own check passes", "-", "4,716.6 and 4,730.7", "+0.010", "0", "+0.001", "-", "0", ":doc:`r02_release_1_0`"
+   "e06", "umq_slice", "router probes on r02's routed slice with its wires kept: 228 markers, 222 of them the clock rule's spacing; two scan enable pins stop the router", "-", "-", "-", "-", "-", "-", "228", ":doc:`e06_eco_markers`"
+   "e07", "umq_slice", "ECO A with the base's wires kept: 74 cells added, 150 signal nets routed again, 2 leaves stitched, clock wires kept; no sign-off run", "-", "-", "+0.011 (flow)", "-", "-", "0", "0", ":doc:`e07_eco_kept_wires`"
+   "e07", "umq_top", "ECO B with the base's wires kept: 41 cells added, 150 nets routed again (sign-off frozen check), clock wires kept", "-", "-", "+0.016 (flow)", "-", "-", "0", "0", ":doc:`e07_eco_kept_wires`"
+   "m01", "both", "mutants by the top-level bench alone with new slice 0 cases: slice 83.3% on both revisions, ECO top control 100%", "-", "-", "-", "-", "-", "-", "-", ":doc:`m01_mutants`"

@@ -28,6 +28,14 @@ figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 600.0
 
+# ECO A changes the pins of 133 nets of the slice (131 signal nets and 2 clock leaves) and
+# ECO B 260 (250 and 10, counted alone on the base); the router may take up about as many
+# again around the new cells (Design plan, section ECO stages and sign-off)
+[[goal]]
+figure = "eco_nets"
+value = "nets_rerouted"
+max = 786.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/umq_slice.func.sdc"]

@@ -28,6 +28,14 @@ figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 100.0
 
+# ECO B changes the pins of 105 nets of the top (103 signal nets and 2 clock leaves); the
+# router may take up about as many again around the new cells (Design plan, section ECO
+# stages and sign-off)
+[[goal]]
+figure = "eco_nets"
+value = "nets_rerouted"
+max = 210.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/umq_top.func.sdc"]

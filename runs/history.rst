@@ -1,0 +1,81 @@
+Closures by run
+===============
+
+What each deciding run closed, in the order of the runs. The records of the
+runs named here are in this folder.
+
+Run c07
+-------
+
+Records: :doc:`c06_closure`, :doc:`c07_closure`.
+
+- The slice's setup on the pool write path and its input hold: the repairs
+  ask 20 ps of extra hold at the SRAM clock pins (was 30) and 10 ps at the
+  inputs, and the routed repair keeps a 10 ps setup margin (0a8cc22).
+- Flat timing: run c06 missed setup by 22.0 ps from the top's ``scan_in[1]``
+  over a 288 um net to u_slice0; the top's placement now breaks wires longer
+  than 250 um (b00f67c), and c07's flat session passes.
+
+Run e03
+-------
+
+Records: :doc:`e03_eco_closure`.
+
+- ECO A's new logic meets setup: its search rank now reads the update engines'
+  state instead of their request, the netlist comparison no longer takes nets
+  behind wide compares for simple ones, and the removal selects take the
+  patched design's own logic (``--rebuild``); ECO A alone routed reads +11.8 ps
+  of setup and -12.8 ps of hold at the sign-off's timing (probe).
+- The ECO stages route: every signal and clock net is routed again, with no
+  router violation at either level, within the budgets; ``make
+  eco-check-slice-a`` and ``eco-check-slice-b`` prove each ECO's netlist against
+  its patched synthesis and fail on the unchanged base, as they should (the
+  ECO B proof passed the base too before ``-ignore_gold_x`` was dropped).
+- The project's own checks on run e03's second ECO revision pass: reset
+  check, floorplan checks of both levels, scan flush, Vt mix (6.2% and 11.9%),
+  clock report, flat timing (+10.5 ps setup, +0.9 ps hold at FF) and the own
+  drop check (VDD 1.65%, VSS 1.60%). ``make handoff-eco`` wrote every view of
+  both levels into ``build/handoff/eco/`` with the equivalence results (passed)
+  and the runs' verdict (FAIL).
+
+Run e05
+-------
+
+Records: :doc:`e05_hold_vt`.
+
+- The ECO slice's hold: the routed repair of the ECO stages swaps logic cells
+  on paths below 2 ps at the fast corner to their RVT twins, which keep the
+  cells' footprint and every wire, where 10 ps of setup stay
+  (``flow/lib/hold_vt.tcl``); 1 swap after ECO A and 10 after ECO B, hold
+  +1.3 ps at FF. The ECO slice is SIGNOFF PASS (30 checks) and the ECO top
+  is open only on the ``tool:`` drop rows, its levels check passing.
+- The ECO slice's mutants with the bench cases ``queued_order`` and
+  ``queued_landing``: 26 of 30 (86.7%) and 19 of 20 in control.
+- The project's own checks on run e05's ECO revision all pass: reset check,
+  floorplan checks, scan flush (0 errors on every chain), Vt mix (6.1% and
+  11.9%), clock report, flat timing (+9.8 ps setup, +1.3 ps hold at FF) and
+  the own drop check (VDD 1.65%, VSS 1.60%).
+
+Run r02 (release 1.0)
+---------------------
+
+Records: :doc:`r02_release_1_0`.
+
+- One ``make signoff`` from an empty build folder, in a fresh clone of commit
+  e01e504, rebuilt both revisions at both levels, ran the ``signoff`` command
+  on all four configurations and every own check of both revisions, and
+  ended with exit status 0 in 3 h 45 min (21:04:56 to 00:49:46 UTC) at the
+  pinned thread counts. Its verdicts: base slice and ECO slice SIGNOFF PASS,
+  base top and ECO top SIGNOFF OPEN on the two ``tool:`` drop rows each; every
+  own check passes in both revisions. ``runs/signoff.csv`` holds its figures
+  (written with ``--record``).
+- ``make handoff`` after it wrote every view of both revisions and levels;
+  each level's equivalence result passed.
+- The sign-off command's drop analysis was tried again at version 1.6d in
+  r02: it gives the same figures at both tops, so its ``tool:`` rows stand.
+- The ECO proofs read the ECO stage's final netlist, written after the
+  routed repair, so the RVT hold swaps are proved too (after release 1.0):
+  on r02's databases ``make eco-check-slice-a``, ``eco-check-slice-ab`` and
+  ``eco-check-top-b`` pass, and each fails on the unchanged netlist, as it
+  should.
+
