@@ -53,7 +53,11 @@ gone. The routed DEF differs from the base's in the wires of 132 nets: 89
 signal nets and the 43 ruled clock nets, whose unchanged shapes the router had
 written back without the rule's marks (``TAPER``). The stage now copies those
 wires before each router call and puts the copies back after it; a test on
-the base top gave a DEF equal to the base's in every net.
+the base top gave a DEF equal to the base's in every net. ECO A built again
+with the copies gave the same routing figures (150 signal nets routed again, 0
+violations, setup -23.9 ps before the routed repair), and its routed DEF
+differs from the base's in the wires of 91 nets, two of them the stitched
+clock leaves, besides 63 new and 8 removed nets; no sign-off check ran on it.
 
 ECO B on the top
 ----------------
@@ -79,7 +83,7 @@ removed), against 10,820 in run r02 and the goal of 210.
 Not run here
 ------------
 
-ECO A (again, with the ruled-wire copies), then ECO B after A, and ECO B
-alone were started and had not finished when this record was written, so the shipped ECO slice,
+ECO B after A and ECO B alone were started and had not finished when this
+record was written, so the shipped ECO slice,
 its views, the top's ECO on them and both ECO sign-offs are not yet built
 with this stage.
