@@ -549,11 +549,16 @@ if {[change_misses_hold]} {
   utl::info FLW 960 "no path through the change misses hold on estimates"
 }
 
+# a threshold voltage twin has the same outline and pin shapes, so its wires stay
+proc vt_twins {master other} {
+  set flavour {_ASAP7_75t_(L|R|SL)$}
+  return [expr {[regsub $flavour $master {}] eq [regsub $flavour $other {}]}]
+}
+
 # the clock tree's cells and the base's sinks keep their outlines, so that every clock wire
 # stays where it is: a resize there goes back to the base's cell, a threshold voltage swap
 # stands. Marked don't-touch instead, the flops took no hold buffer at their inputs (run
 # e07: RSZ-3009 at a new scan link)
-set function {_ASAP7_75t_(L|R|SL)$}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   foreach iterm [$net getITerms] {
@@ -561,7 +566,7 @@ foreach net [$block getNets] {
     if {![dict exists $before [$inst getName]]} continue
     set old [lindex [dict get $before [$inst getName]] 0]
     set now [[$inst getMaster] getName]
-    if {[regsub $function $old {}] ne [regsub $function $now {}]} {
+    if {![vt_twins $old $now]} {
       $inst swapMaster [$db findMaster $old]
       utl::info FLW 957 "[$inst getName]: $now back to $old on the clock tree"
     }
@@ -582,14 +587,6 @@ proc legalize_changed {block before} {
   release $held
 }
 legalize_changed $block $before
-
-proc report_new_cells {block before} {
-  set masters {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} { dict incr masters [[$inst getMaster] getName] }
-  }
-  utl::info FLW 968 "new cells by master: $masters"
-}
 
 # the signal nets not yet routed again that have a wire shape within MARGIN of a cell in
 # FREE; the router's retry below takes them up around a pin without an access point
@@ -656,9 +653,7 @@ foreach inst [$block getInsts] {
   set now [[$inst getMaster] getName]
   if {$master ne $now} {
     incr resized
-    # a threshold voltage twin has the same outline and pin shapes, so its wires stay
-    set function {_ASAP7_75t_(L|R|SL)$}
-    if {[regsub $function $master {}] ne [regsub $function $now {}]} { set changed 1 }
+    if {![vt_twins $master $now]} { set changed 1 }
   }
   if {[list $x $y] ne [$inst getLocation]} {
     incr moved
@@ -721,7 +716,7 @@ proc blocked_pin {log} {
 }
 
 proc report_violations {report} {
-  if {![file exists $report]} { return 0 }
+  if {![file exists $report]} { utl::error FLW 953 "eco $::stem: no router report $report" }
   set stream [open $report]
   set count [regexp -all {violation type} [read $stream]]
   close $stream
