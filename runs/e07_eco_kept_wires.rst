@@ -78,12 +78,26 @@ clock-wires-top-b`` passes with two leaves gaining 3.468 um and 3.888 um. The
 sign-off's frozen check (``signoff run signoff/umq_top_eco.toml --only
 frozen``) passes and counts 150 nets routed again (89 with other wires, six of
 them ruled clock nets written back without the rule's marks, 41 new and 20
-removed), against 10,820 in run r02 and the goal of 210.
+removed), against 10,820 in run r02 and the goal of 210. Built again with the
+ruled-wire copies (commit 004b7e9), the top's ECO gave the same routing and
+timing figures, and its final DEF differs from the base's in the wires of 83
+nets, two of them the stitched leaves, besides 41 new and 20 removed nets; the
+sign-off did not run on that build.
+
+.. image:: e07_slice_eco_a.png
+
+ECO A on the slice, built again with the ruled-wire copies; the new cells are
+violet.
+
+.. image:: e07_top_eco_b.png
+
+ECO B on the top, built again with the ruled-wire copies.
 
 Not run here
 ------------
 
-ECO B after A and ECO B alone were started and had not finished when this
-record was written, so the shipped ECO slice,
+ECO B after A and ECO B alone were started and stopped by hand before they
+finished, and ``make clock-wires-fault`` was stopped in its router call, so
+the fault case of the clock wire check has not been seen to fail yet; so the shipped ECO slice,
 its views, the top's ECO on them and both ECO sign-offs are not yet built
 with this stage.
