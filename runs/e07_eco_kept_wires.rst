@@ -98,6 +98,6 @@ Not run here
 
 ECO B after A and ECO B alone were started and stopped by hand before they
 finished, and ``make clock-wires-fault`` was stopped in its router call, so
-the fault case of the clock wire check has not been seen to fail yet; so the shipped ECO slice,
-its views, the top's ECO on them and both ECO sign-offs are not yet built
-with this stage.
+the fault case of the clock wire check has not been seen to fail yet. The
+shipped ECO slice, its views, the top's ECO on them and both ECO sign-offs
+are not yet built with this stage.
