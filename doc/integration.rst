@@ -60,8 +60,7 @@ clock tree needs no balance point inside the macro.
 ``core_rst_n`` and ``fab_rst_n`` are asserted asynchronously and released
 through synchronizers inside the block, as the Interface document, section
 Resets, describes. Each is constrained by one ``core_clk`` period from its
-pin, with no hold check. The clock of a domain must run while its reset is
-asserted.
+pin, with no hold check.
 
 Port budgets
 ------------

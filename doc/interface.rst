@@ -114,7 +114,8 @@ held low while any of the following holds:
 * a slice is clearing its bitmaps after reset or a flush, is flushing, or has
   ``SLICE_CTRL.FLUSH`` or ``SLICE_CTRL.STOP_INSERTS`` set,
 * the ring of a slice is full (a span of 256),
-* the core side performs an AHB access to the table window (one cycle).
+* the core side performs a table read or a ``TABLE_HI`` write (one cycle, and
+  a ``TABLE_LO`` write takes none).
 
 It is also low whenever some slice reports fewer free entries than the
 unreflected inserts plus one, which can happen once a slice's insert queue
@@ -226,9 +227,10 @@ below are stated per slice.
   a header whose insert was accepted at or after the edge at which its own
   response is loaded into the ``resp_`` port register.
 * Oldest match. If a matching header that the search must see is present when
-  the search decides, the response is a match on the oldest matching header
-  present. Age is arrival order within the slice, which is the order in which
-  the inserts were accepted.
+  the search decides, the response is a match. A match is always on the
+  oldest matching header present when the search decides, whether or not the
+  search must see it. Age is arrival order within the slice, which is the
+  order in which the inserts were accepted.
 * A header is matched at most once, and a matched header leaves the slice.
 * Searches to one slice take effect in the order in which they were accepted.
   A later search sees the removals of every earlier one.
@@ -306,8 +308,8 @@ a slice number from 0 to 3.
 Offset       Register              Access  Reset  Fields
 ===========  ====================  ======  =====  ===================================================
 0x000        ``CTRL``              RW      0      [0] ``MISS_STRICT``, [1] ``TABLE_COPY`` (table window reads copy A when 0, copy B when 1), [2] ``ANY_TAG_EXCLUDE`` in ECO B (section ECO revisions)
-0x004        ``STATUS``            RO      0      [0] ``TABLE_READY`` (table clear done), [7:4] ``SLICE_READY`` (bit 4+s: slice s has cleared its bitmaps and is not flushing), [11:8] ``SLICE_FLUSHED`` (bit 8+s: slice s is flushed and empty)
-0x008        ``ERROR``             RW1C    0      Sticky. [0] an insert was dropped, [1] a search was answered unknown context, [7:4] bit 4+s: the ring of slice s reached a span of 256
+0x004        ``STATUS``            RO      0      [0] ``TABLE_READY`` (table clear done), [7:4] ``SLICE_READY`` (bit 4+s: slice s has cleared its bitmaps and is neither flushing nor flushed, 0 while ``FLUSH`` is 1), [11:8] ``SLICE_FLUSHED`` (bit 8+s: slice s is flushed and empty)
+0x008        ``ERROR``             RW1C    0      Sticky. [0] an insert was dropped, [1] a search was put in the unknown-response queue, [7:4] bit 4+s: the ring of slice s is at a span of 256 (set in every cycle it is)
 0x010 + 4s   ``SLICE_CTRL[s]``     RW      0      [0] ``FLUSH``, [1] ``STOP_INSERTS``
 0x020 + 4s   ``SLICE_STATE[s]``    RO      0      [9:0] ``SPAN`` (tail minus head, 0 to 256), [25:16] ``OCCUPANCY`` (present headers, 0 to 256)
 0x040        ``DROP_COUNT``        RO      0      Inserts dropped for an unknown context
@@ -343,7 +345,8 @@ high whenever no data phase of this slave is in progress.
 
 Only word accesses are supported. An access with ``ahb_hsize`` other than
 3'b010, or with ``ahb_haddr[1:0]`` other than 0, gets an ERROR response at
-once and does not reach the registers. An ERROR response takes the usual two
+once, also while the handshake of the access before it returns to zero, and
+does not reach the registers. An ERROR response takes the usual two
 cycles, with ``ahb_hresp`` high and ``ahb_hreadyout`` low in the first and
 both high in the second. The read data of an access that ends in ERROR is
 not defined, and a write that ends in ERROR has no effect. ``ahb_hrdata`` is
@@ -408,11 +411,12 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer on the clock of its domain, and every flop behind it uses a
-synchronous reset. The clock of a domain must therefore run while its reset is
-asserted. A reset of a domain ends, for the block, at the second rising edge of
-its clock after the reset input rises. Until then the logic of the domain is in
-reset, and no port accepts a transfer while the logic behind it is in reset. A
-reset of one domain leaves the other running.
+synchronous reset. A pulse of any width on ``core_rst_n`` or ``fab_rst_n``,
+even one with no rising clock edge inside it, resets the whole domain. A reset
+of a domain ends, for the block, at the second rising edge of its clock after
+the reset input rises. Until then the logic of the domain is in reset, and no
+port accepts a transfer while the logic behind it is in reset. A reset of one
+domain leaves the other running.
 
 A core reset (``core_rst_n`` low) clears the context table, every slice, all
 registers and counters, and the response skid buffer. ``ins_ready``,
@@ -422,7 +426,10 @@ it. After the reset ends the top clears both table copies (256 cycles) and
 each slice clears its bitmaps (64 cycles, starting two cycles later). The
 ready outputs rise only after both clears, at the 259th ``core_clk`` edge after
 ``core_rst_n`` rises, so the first insert or search can be accepted at the
-260th edge, and it is handled normally.
+260th edge, and it is handled normally. A table read or ``TABLE_HI`` write
+that waited for the clear is performed as the clear ends and holds both ready
+outputs low one more cycle, so the first transfer can then be accepted at
+the 261st edge.
 
 An AHB access whose request reaches the core side while the core logic is in
 reset ends with ERROR and has no effect. An access whose address phase is
@@ -463,8 +470,7 @@ Requests that meet
      - Free.
    * - Insert accepted after a search of the same slice, while the search
        walks
-     - Free. If the search returns it, no older matching header that the
-       search must see was present.
+     - Free. If the search returns it, no older matching header was present.
    * - Insert accepted at or after the edge at which a search's response is
        loaded into the ``resp_`` port register
      - Never found by that search.
@@ -667,20 +673,24 @@ excluded header counted as a rejected candidate, so on an idle slice a no-match
 after c rejected candidates, excluded or not, has a latency of 9 + 3(c - 1).
 Status 2 is not affected.
 
-The bit passes through three ``core_clk`` registers on its way to a search.
-Let W be the edge at which ``CTRL`` takes a write. The top's register stage
-drives the new value on ``cfg_ctrl[2]`` of every slice from W + 1, and the
-slice's pin register holds it from W + 2. A search that its slice takes at
-W + 3 or later uses the new value, which is every search accepted at the top
-at W + 1 or later, since a search reaches its slice two edges after
-acceptance (section Credits). A search that its slice took at W + 2 or
-earlier, whether still queued or walking, keeps the value it captured. W is
-the sixth rising edge of ``core_clk`` after the ``fab_clk`` edge that samples
-the write's address phase, or the seventh when the request synchronizer takes
-a second cycle. The first search that can see the new value is thus accepted
-at the seventh or eighth ``core_clk`` edge after the address phase, and every
-search accepted after the write's data phase has ended sees it. A write to
-``CTRL[2]`` changes no stored header.
+The bit passes through three ``core_clk`` registers on its way to a search. Let
+W be the edge at which ``CTRL`` takes a write. The top's register stage drives
+the new value on ``cfg_ctrl[2]`` of every slice from W + 1, and the slice's pin
+register holds it from W + 2. A search that its slice takes at W + 3 or later
+uses the new value, which is every search accepted at the top at W + 1 or
+later, since a search reaches its slice two edges after acceptance (section
+Credits). A search that its slice took at W + 2 or earlier, whether still
+queued or walking, keeps the value it captured. W is the fourth rising edge of
+``core_clk`` after the ``fab_clk`` edge at which the slave raises the write's
+request, or the fifth when the request synchronizer takes a second cycle. When
+the crossing is idle, the slave raises the request at the first ``fab_clk``
+edge of the data phase, the one after the edge that samples the address phase,
+and at the nominal clock ratio W is then the sixth or seventh ``core_clk`` edge
+after that sampling edge. The request is raised later when the access waits for
+the handshake of the one before it. The first search that can see the new value
+is accepted at the fifth or sixth ``core_clk`` edge after the edge that raises
+the request, and every search accepted after the write's data phase has ended
+sees it. A write to ``CTRL[2]`` changes no stored header.
 
 umq_slice
 ---------
@@ -715,7 +725,7 @@ Port                     Dir    Width  Function
 ``stat_srch_free``       out    4      Free search queue entries, 0 to 8, 0 while clearing or flushing
 ``stat_span``            out    10     Ring span, 0 to 256
 ``stat_occupancy``       out    10     Present headers, 0 to 256
-``stat_ready``           out    1      Bitmap clear after reset or flush done, and not flushing
+``stat_ready``           out    1      Bitmap clear after reset or flush done, and neither flushing nor flushed (0 while ``cfg_ctrl[0]`` is 1)
 ``stat_flushed``         out    1      Flush requested, and the slice is empty and cleared
 ``stat_insert``          out    1      One-cycle pulse per insert staged
 ``stat_match``           out    1      One-cycle pulse per match response that left the slice

@@ -52,10 +52,11 @@ Edge  Insert path (west)                              Search path (east)
 
 The table output is not registered on its own. It feeds the compare and the
 steering, whose result is captured at the slice pins at edge 2, and no
-lookup ever waits with the macro's output pending. An AHB access to the table
-window takes one core cycle in which neither copy is looked up. The credit
-logic lowers both ready outputs one cycle ahead, so that the transfer in each
-port register simply waits.
+lookup ever waits with the macro's output pending. A table read or a
+``TABLE_HI`` write takes one core cycle in which neither copy is looked up, and
+a ``TABLE_LO`` write, which only loads the held low word, takes none. The
+credit logic lowers both ready outputs one cycle ahead of that cycle, so that
+the transfer in each port register simply waits.
 
 Credits
 -------
