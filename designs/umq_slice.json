@@ -3,6 +3,7 @@
   "files": [
     "rtl/umq_pkg.sv",
     "rtl/umq_clock_gate.sv",
+    "rtl/umq_reset_sync.sv",
     "rtl/umq_slice.sv",
     "rtl/umq_slice_bitmap_arbiter.sv",
     "rtl/umq_slice_candidates.sv",
@@ -43,7 +44,6 @@
       "rtl/umq_insert_path.sv",
       "rtl/umq_registers.sv",
       "rtl/umq_reset_mux.sv",
-      "rtl/umq_reset_sync.sv",
       "rtl/umq_response_merge.sv",
       "rtl/umq_search_path.sv",
       "rtl/umq_sram_256x64.sv",

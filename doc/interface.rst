@@ -410,13 +410,12 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer on the clock of its domain, and every flop behind it uses a
-synchronous reset. A pulse of any width on ``core_rst_n`` or ``fab_rst_n``,
-even one with no rising clock edge inside it, resets the whole domain. A reset
-of a domain ends, for the block, at the second rising edge of its clock after
-the reset input rises. Until then the logic of the domain is in reset, and no
-port accepts a transfer while the logic behind it is in reset. A reset of one
-domain leaves the other running.
+synchronizer on the clock of its domain. A pulse of any width on
+``core_rst_n`` or ``fab_rst_n``, even one with no rising clock edge inside it,
+resets the whole domain. A reset of a domain ends, for the block, at the second
+rising edge of its clock after the reset input rises. Until then the logic of
+the domain is in reset, and no port accepts a transfer while the logic behind
+it is in reset. A reset of one domain leaves the other running.
 
 A core reset (``core_rst_n`` low) clears the context table, every slice, all
 registers and counters, and the response skid buffer. ``ins_ready``,
@@ -705,7 +704,7 @@ flop.
 Port                     Dir    Width  Function
 =======================  =====  =====  ==========================================================
 ``core_clk``             in     1      Clock
-``rst_n``                in     1      Reset, active low, synchronous to ``core_clk`` (registered in the top's spine and again at the slice pin)
+``rst_n``                in     1      Reset, active low, asserted asynchronously and released on ``core_clk`` (from a register in the top's spine, registered again at the slice pin)
 ``ins_valid``            in     1      An insert is taken at this edge
 ``ins_header``           in     128    Header to stage
 ``srch_valid``           in     1      A search enters the search queue at this edge

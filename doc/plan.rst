@@ -471,6 +471,10 @@ delay.
 The synchronized ``core_clk`` reset reaches each slice's ``rst_n`` through one
 register in the spine next to that slice's clock pin, and the slice registers
 ``rst_n`` again at its pin, so a slice leaves reset two cycles after the top.
+Both registers are one-stage ``umq_reset_sync`` instances, cleared
+asynchronously by the reset they pass on and kept out of the scan chains like
+the synchronizers. A reset therefore reaches every slice at once, and a pulse
+with no clock edge inside it resets the slices at the same edges as the top.
 After a core reset the table clear (256 cycles) starts at the edge after the
 top leaves reset and the slice clears (64 cycles) two cycles later. The ready
 outputs are loaded high at the first edge after the table clear, the 259th

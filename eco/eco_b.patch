@@ -79,18 +79,17 @@ index e6468b2..9ebdc0d 100644
        rdata[0]    = ~table_clearing;
        rdata[7:4]  = stat_ready;
 diff --git a/rtl/umq_slice.sv b/rtl/umq_slice.sv
-index 83373f6..5045848 100644
 --- a/rtl/umq_slice.sv
 +++ b/rtl/umq_slice.sv
-@@ -51,6 +51,7 @@ module umq_slice
+@@ -51,6 +51,7 @@
    logic reset_n;
    logic cfg_flush;
    logic cfg_stop_inserts;
 +  logic cfg_any_tag_exclude;
  
-   always_ff @(posedge core_clk) reset_n <= rst_n;
- 
-@@ -63,11 +64,13 @@ module umq_slice
+   umq_reset_sync #(.STAGES(1)) u_reset_stage (
+     .clk    (core_clk),
+@@ -70,11 +71,13 @@
  
    always_ff @(posedge core_clk) begin
      if (!reset_n) begin
@@ -108,7 +107,7 @@ index 83373f6..5045848 100644
      end
    end
  
-@@ -76,7 +79,7 @@ module umq_slice
+@@ -83,7 +86,7 @@
  
    /* verilator lint_off UNUSEDSIGNAL */
    logic unused_inputs;
@@ -117,7 +116,7 @@ index 83373f6..5045848 100644
    /* verilator lint_on UNUSEDSIGNAL */
  
    // control
-@@ -113,6 +116,7 @@ module umq_slice
+@@ -121,6 +124,7 @@
    tag_t             issue_tag;
    logic             issue_any_source;
    logic             issue_any_tag;
@@ -125,7 +124,7 @@ index 83373f6..5045848 100644
    logic [ID_W-1:0]  issue_id;
    logic [ROW_W-1:0] issue_source_row;
    logic [ROW_W-1:0] issue_tag_row;
-@@ -283,6 +287,7 @@ module umq_slice
+@@ -293,6 +297,7 @@
      .srch_any_source  (srch_any_source),
      .srch_any_tag     (srch_any_tag),
      .srch_id          (srch_id),
@@ -133,7 +132,7 @@ index 83373f6..5045848 100644
      .used             (search_used),
      .issue_valid      (issue_valid),
      .issue_context    (issue_context),
-@@ -290,6 +295,7 @@ module umq_slice
+@@ -300,6 +305,7 @@
      .issue_tag        (issue_tag),
      .issue_any_source (issue_any_source),
      .issue_any_tag    (issue_any_tag),
@@ -141,7 +140,7 @@ index 83373f6..5045848 100644
      .issue_id         (issue_id),
      .issue_source_row (issue_source_row),
      .issue_tag_row    (issue_tag_row),
-@@ -328,6 +334,7 @@ module umq_slice
+@@ -338,6 +344,7 @@
      .issue_tag          (issue_tag),
      .issue_any_source   (issue_any_source),
      .issue_any_tag      (issue_any_tag),

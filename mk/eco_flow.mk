@@ -49,8 +49,10 @@ endef
 # alone, the result is proven by make eco-check-slice-a. The new search grant would stay in
 # front of the base's removal selects of the bitmap write data, which in the patched design
 # no longer depend on it (run e03: -41.0 ps after the routed repair); the roots of those
-# selects, named in the routed base, take the patched design's own shallow logic
-ECO_DIFF_ARGS_a_umq_slice = --loose --rebuild _10168_ _13532_ _14196_ _14686_ _26423_ _15336_ _26582_ _10170_
+# selects, named as in the base's synthesis and kept in its routed database, take the
+# patched design's own shallow logic. The names follow the synthesis, so they are found
+# again after any change to the slice's RTL (scripts/eco_rebuild_names.py)
+ECO_DIFF_ARGS_a_umq_slice = --loose --rebuild _10198_ _13599_ _14169_ _14541_ _26223_ _15157_ _26068_ _10194_
 
 $(eval $(call eco_diff,umq_slice,a,$(SLICE)/1_2_yosys.v,$(SLICE)/6_final.v))
 $(eval $(call eco_diff,umq_slice,b,$(SLICE)/1_2_yosys.v,$(SLICE)/6_final.v))

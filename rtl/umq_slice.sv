@@ -52,7 +52,11 @@ module umq_slice
   logic cfg_flush;
   logic cfg_stop_inserts;
 
-  always_ff @(posedge core_clk) reset_n <= rst_n;
+  umq_reset_sync #(.STAGES(1)) u_reset_stage (
+    .clk    (core_clk),
+    .arst_n (rst_n),
+    .rst_n  (reset_n)
+  );
 
   // gate-level runs start every flop at random, reset_n included, so the checks wait until
   // reset_n has been low at two edges in a row, after which it follows the real reset

@@ -166,8 +166,14 @@ module umq_top
   // transfers at once and the reset buffer tree stays out of the port paths
 
   // one reset register per slice at the spine, kept as four flops so that each sits beside its slice
-  always_ff @(posedge core_clk) begin
-    slice_rst_n <= {4{core_reset_n}};
+  // they clear with the synchronizer, so that a reset pulse with no clock edge inside it still
+  // reaches the slices at once
+  for (genvar s = 0; s < 4; s++) begin : g_slice_reset
+    umq_reset_sync #(.STAGES(1)) u_slice_reset (
+      .clk    (core_clk),
+      .arst_n (core_reset_n),
+      .rst_n  (slice_rst_n[s])
+    );
   end
 
   // context table

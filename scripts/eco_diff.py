@@ -824,8 +824,12 @@ def main():
         for bit in base.driver:
             for name in match.db_names(bit) if match.present(bit) else []:
                 by_name.setdefault(name, bit)
+        labels = {label: bit for bit, names in base.names.items() for _, label in names}
         for name in args.rebuild:
             old = by_name.get(name)
+            # buffer removal can keep a buffer's net name in place of the root's
+            if old is None and name in labels:
+                old = match.net.get(base.hash(labels[name]))
             if old is None or base.logic(old) is None:
                 raise SystemExit(f'eco_diff: no base net {name} driven by logic')
             wanted = base.signature(old)

@@ -35,6 +35,7 @@ lib = { slow = "build/umq_slice/results/asap7/umq_slice/base/umq_slice_slow.lib"
 model = [
   "rtl/umq_pkg.sv",
   "rtl/umq_clock_gate.sv",
+  "rtl/umq_reset_sync.sv",
   "rtl/umq_slice.sv",
   "rtl/umq_slice_bitmap_arbiter.sv",
   "rtl/umq_slice_candidates.sv",

@@ -66,6 +66,7 @@ lib = { slow = "$slice/umq_slice_slow.lib", typical = "$slice/umq_slice_typical.
 model = [
   "build/eco/ab/rtl/umq_pkg.sv",
   "build/eco/ab/rtl/umq_clock_gate.sv",
+  "build/eco/ab/rtl/umq_reset_sync.sv",
   "build/eco/ab/rtl/umq_slice.sv",
   "build/eco/ab/rtl/umq_slice_bitmap_arbiter.sv",
   "build/eco/ab/rtl/umq_slice_candidates.sv",

@@ -4,11 +4,12 @@ rename hierarchy read_hierarchy
 proc hierarchy {args} {
   read_hierarchy {*}$args
 
-  # the spine register of each slice reset shares its input with the other three, and
-  # yosys would shrink them to one flop, so they are split to single bits and kept
-  techmap w:slice_rst_n %ci1 t:\$dff %i
-  setattr -set keep 1 w:slice_rst_n %ci1 t:\$_DFF_P_ %i
-  select -assert-count 4 w:slice_rst_n %ci1 t:\$_DFF_P_ %i a:keep %i
+  # the spine register of each slice reset shares its inputs with the other three, and
+  # yosys would merge them into one flop, so they are mapped to single gates and kept
+  set spine {umq_reset_sync$umq_top.g_slice_reset*}
+  techmap $spine/t:\$aldff
+  setattr -set keep 1 $spine/t:\$_ALDFF_PN_
+  select -assert-count 4 $spine/t:\$_ALDFF_PN_ a:keep %i
 
   # the black box slices carry the parameters that slang elaborated, which the netlist
   # reader of OpenROAD rejects; the slice is hardened at its defaults, so they go
