@@ -166,6 +166,7 @@ module umq_tb;
   longint first_ins_ready_after_release = -1;
   longint first_srch_ready_after_release = -1;
   int core_reset_count = 0;
+  bit core_reset_fell = 0;
   bit link_must_stop = 0;
   bit inserts_must_stop = 0;
 
@@ -242,17 +243,22 @@ module umq_tb;
     search_queue.push_back(item);
   endfunction
 
+  // a pulse that falls and rises between two edges resets the core all the same, so the edge
+  // after it is taken as a reset edge and as the first edge after release at once
+  always @(negedge core_rst_n)
+    core_reset_fell = 1;
+
   // core_clk edge: monitor, model and drivers
   always @(posedge core_clk) begin
     cycle = cycle + 1;
     model.cycle = cycle;
 
-    if (core_logic_reset || !core_rst_n)
+    if (core_logic_reset || !core_rst_n || core_reset_fell)
       for (int tag = 0; tag < 256; tag++)
         if (ahb_state[tag] == 0)
           ahb_core_reset_seen[tag] = 1;
 
-    if (!core_rst_n) begin
+    if (!core_rst_n || core_reset_fell) begin
       if (core_reset_edges == 0) begin
         core_reset_count++;
         if (ins_valid && ins_ready === 1'b1 && insert_queue.size() != 0)
@@ -278,7 +284,10 @@ module umq_tb;
       first_search_after_release = -1;
       first_ins_ready_after_release = -1;
       first_srch_ready_after_release = -1;
-    end else if (core_started) begin
+    end
+    core_reset_fell = 0;
+
+    if (core_rst_n && core_started) begin
       if (core_reset_edges != 0)
         release_cycle = cycle;
       core_reset_edges = 0;
@@ -3083,6 +3092,119 @@ module umq_tb;
     $display("after core reset: INSERT_COUNT[0] %0d", data);
   endtask
 
+  // core_rst_n low from fall to rise, each given in periods after the rising edge of core_clk
+  // before it, with the given number of rising edges inside
+  task automatic core_reset_around(int edges, real fall, real rise);
+    longint fall_cycle;
+    @(posedge core_clk);
+    #(period_ns * fall);
+    fall_cycle = cycle;
+    core_rst_n = 1'b0;
+    if (edges == 0) begin
+      #(period_ns * (rise - fall));
+    end else begin
+      repeat (edges) @(posedge core_clk);
+      #(period_ns * rise);
+    end
+    core_rst_n = 1'b1;
+    if (cycle - fall_cycle != longint'(edges))
+      fail($sformatf("core reset pulse held %0d core_clk edges, expected %0d", cycle - fall_cycle, edges));
+  endtask
+
+  function automatic string counter_name(logic [11:0] address);
+    string names [4] = '{"INSERT_COUNT", "MATCH_COUNT", "MISS_COUNT", "DISCARD_COUNT"};
+    if (address == 12'h040)
+      return "DROP_COUNT";
+    if (address == 12'h044)
+      return "UNKNOWN_COUNT";
+    return $sformatf("%s[%0d]", names[address[3:2]], address[5:4]);
+  endfunction
+
+  // short core reset pulses with four answers held back behind resp_ready
+  task automatic test_reset_pulse();
+    int edges [10] = '{0, 1, 0, 0, 1, 0, 0, 0, 1, 0};
+    int gap [10] = '{3, 3, 4, 5, 8, 6, 7, 8, 11, 11};
+    real fall [10] = '{0.27, 0.27, 0.05, 0.6, 0.8, 0.45, 0.4, 0.15, 0.55, 0.8};
+    real rise [10] = '{0.45, 0.2, 0.3, 0.9, 0.1, 0.6, 0.55, 0.95, 0.7, 0.92};
+    logic [15:0] staged_context;
+    logic [127:0] staged;
+    logic [15:0] first_id;
+    logic [15:0] id;
+    logic [3:0] leaked;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [7:0] tag;
+    longint pulse_cycle;
+    search_t request;
+
+    bench_case = "reset_pulse";
+    staged_context = hashed_context(2, 0, 16'h7400);
+    for (int trial = 0; trial < 10; trial++) begin
+      wait_quiet();
+      ahb_write(12'h000, 32'h2);
+
+      // answers held back, one insert staged in slice 2
+      resp_hold_low = 1;
+      core_cycles(2);
+      staged = new_header(staged_context, 24'h0000a5, 32'h0000_00a5);
+      push_insert(staged, 0);
+      first_id = next_search_id;
+      for (int i = 0; i < 4; i++) begin
+        request.id = '0;
+        request.context_id = 16'h027f;
+        request.source = 24'h000095;
+        request.tag = 32'(i);
+        request.any_source = 0;
+        request.any_tag = 0;
+        push_search(request);
+      end
+      while (search_queue.size() != 0 || insert_queue.size() != 0)
+        @(negedge core_clk);
+      repeat (gap[trial] - 1) @(posedge core_clk);
+
+      core_reset_around(edges[trial], fall[trial], rise[trial]);
+      pulse_cycle = cycle;
+      resp_hold_low = 0;
+
+      // no answer to a search taken before the pulse, up to the ready limit and some margin
+      leaked = '0;
+      tag = '0;
+      while (cycle < pulse_cycle + RELEASE_LIMIT + 40) begin
+        @(negedge core_clk);
+        if (cycle == pulse_cycle + 2)
+          tag = ahb_issue(1'b0, 12'h000, '0);
+        id = resp_id - first_id;
+        if (resp_valid === 1'b1 && id < 16'd4 && !leaked[id]) begin
+          leaked[id] = 1'b1;
+          fail($sformatf("trial %0d: response id %h status %0d left %0d cycles after a core reset pulse with %0d edges, for a search accepted before it",
+                         trial, resp_id, resp_status, cycle - pulse_cycle, edges[trial]));
+        end
+      end
+
+      // the first access after the reset and every counter
+      ahb_wait(tag);
+      if (ahb_state[tag] != 1 || ahb_error[tag] || ahb_rdata[tag] !== 32'h0)
+        fail($sformatf("trial %0d: CTRL read after the pulse: state %0d error %b data %h, expected 0", trial,
+                       ahb_state[tag], ahb_error[tag], ahb_rdata[tag]));
+      for (int index = 0; index < 18; index++) begin
+        address = index < 2 ? 12'h040 + 12'(4 * index) : 12'h100 + 12'(4 * (index - 2));
+        ahb_read(address, data);
+        if (data !== 32'h0)
+          fail($sformatf("trial %0d: %s reads %0d after a core reset pulse with %0d edges, expected 0", trial,
+                         counter_name(address), data, edges[trial]));
+      end
+      id = next_search_id;
+      search_isolated(search_of(staged, 0, 0));
+      if (answered[id] && status_of[id] != STATUS_MISS)
+        fail($sformatf("trial %0d: header staged before the pulse answered with status %0d", trial, status_of[id]));
+      $display("reset pulse trial %0d: %0d edges, low from %0.2f to %0.2f, searches accepted %0d to %0d edges before, %0d answers leaked",
+               trial, edges[trial], fall[trial], rise[trial], gap[trial], gap[trial] + 3, $countones(leaked));
+    end
+    wait_quiet();
+    check_registers();
+    bench_case = "";
+  endtask
+
   // random mixed traffic with flush, stop and backpressure
   task automatic test_random();
     logic [15:0] table_contexts [SLICES];
@@ -3150,6 +3272,7 @@ module umq_tb;
       "unknown": test_unknown();
       "ahb_reset": test_ahb_reset();
       "reset_traffic": test_reset_traffic();
+      "reset_pulse": test_reset_pulse();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
