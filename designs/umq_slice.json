@@ -31,7 +31,7 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "bench": {
     "top": "umq_tb",
@@ -71,8 +71,7 @@
       "+test=unknown +seed=9",
       "+test=ahb_reset +seed=10",
       "+test=reset_traffic +seed=11",
-      "+test=random +seed=12",
-      "+test=reset_pulse +seed=13"
+      "+test=random +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -5,7 +5,7 @@ SIM_JOBS ?= 4
 SIM_PERIOD_NS ?= 1.111
 
 SIM_RUNS := workload:1 collide:2 latency:3 wrap:4 credits:5 pinned:6 walk:7 table:8 unknown:9 ahb_reset:10 \
-            reset_traffic:11 random:12 reset_pulse:13
+            reset_traffic:11 random:12
 
 SIM_RTL := rtl/umq_pkg.sv $(filter-out rtl/umq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := $(sort $(wildcard sim/*.sv))

@@ -3090,6 +3090,7 @@ module umq_tb;
     check_registers(int'(hash8(table_contexts[0])));
     ahb_read(12'h100, data);
     $display("after core reset: INSERT_COUNT[0] %0d", data);
+    reset_pulse_trials();
   endtask
 
   // core_rst_n low from fall to rise, each given in periods after the rising edge of core_clk
@@ -3121,7 +3122,7 @@ module umq_tb;
   endfunction
 
   // short core reset pulses with four answers held back behind resp_ready
-  task automatic test_reset_pulse();
+  task automatic reset_pulse_trials();
     int edges [10] = '{0, 1, 0, 0, 1, 0, 0, 0, 1, 0};
     int gap [10] = '{3, 3, 4, 5, 8, 6, 7, 8, 11, 11};
     real fall [10] = '{0.27, 0.27, 0.05, 0.6, 0.8, 0.45, 0.4, 0.15, 0.55, 0.8};
@@ -3272,7 +3273,6 @@ module umq_tb;
       "unknown": test_unknown();
       "ahb_reset": test_ahb_reset();
       "reset_traffic": test_reset_traffic();
-      "reset_pulse": test_reset_pulse();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

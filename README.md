@@ -93,7 +93,7 @@ with numpy and scipy (`make ir-top` installs them).
 
 | Command | What it does |
 |---|---|
-| `make sim`, `make model` | the top bench's thirteen runs; the Murphi models |
+| `make sim`, `make model` | the top bench's twelve runs; the Murphi models |
 | `make slice-final`, `make top-final` | each level's flow to GDS |
 | `make eco-slice-a`, `eco-slice-ab`, `eco-top-b` | the ECO stages on the routed bases |
 | `make eco-check-*`, `make clock-wires-*` | ECO proofs; clock wires against the base |
