@@ -79,3 +79,17 @@ Records: :doc:`r02_release_1_0`.
   ``eco-check-top-b`` pass, and each fails on the unchanged netlist, as it
   should.
 
+Run r03
+-------
+
+Records: :doc:`r03_reset_rebuild`.
+
+- A core reset pulse with no clock edge inside it resets every slice: the
+  spine and slice pin reset registers clear with the synchronizer
+  (aa757d2), and the top bench's ``reset_traffic`` run checks ten such pulses
+  and pulses around one edge (b718f23). The base layout built with it is not
+  signed off: the slice misses slew at FF on one 57-load net and the top
+  misses setup from ``resp_ready`` by 9.7 ps.
+- ECO A routes with 0 violations on the new base, with the removal selects
+  found again by function (``scripts/eco_rebuild_names.py``).
+

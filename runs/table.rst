@@ -71,3 +71,4 @@ the stage did not produce the figure.
    "e07", "umq_slice", "ECO A with the base's wires kept: 74 cells added, 150 signal nets routed again, 2 leaves stitched, clock wires kept; no sign-off run", "-", "-", "+0.011 (flow)", "-", "-", "0", "0", ":doc:`e07_eco_kept_wires`"
    "e07", "umq_top", "ECO B with the base's wires kept: 41 cells added, 150 nets routed again (sign-off frozen check), clock wires kept", "-", "-", "+0.016 (flow)", "-", "-", "0", "0", ":doc:`e07_eco_kept_wires`"
    "m01", "both", "mutants by the top-level bench alone with new slice 0 cases: slice 83.3% on both revisions, ECO top control 100%", "-", "-", "-", "-", "-", "-", "-", ":doc:`m01_mutants`"
+   "r03", "both", "the short core reset fix laid out again (make signoff on aa757d2, stopped in ECO B after A): base slice FAIL on slew at FF (325.8 ps against 320), base top FAIL on setup (-9.7 ps, resp_ready into the response port register); ECO A routed with 0 violations", "-", "4,836.5 and 1,717.9", "-0.010", "-0.104", "+0.001", "0", "0", ":doc:`r03_reset_rebuild`"

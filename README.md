@@ -9,8 +9,6 @@ table (two SRAMs), steering, the response merge and an AHB-Lite register slave
 at the top. The second stepping adds ECO A (insert priority) and ECO B
 (ANY_TAG exclusion) to the routed base.
 
-<img src="runs/r02_top_final.png" width="320" alt="umq_top routed in run r02">
-
 The specification is in `doc/` (interface, design plan, review, models,
 integration notes). Run records are in `runs/`, with the table of runs in
 `runs/table.rst` and what each run closed in `runs/history.rst`.
@@ -18,70 +16,92 @@ integration notes). Run records are in `runs/`, with the table of runs in
 ## Status
 
 **Release 1.0** is tag `v1.0`, commit 26d17f6, signed off by run r02 (`make
-signoff` from an empty build folder in a fresh clone). Base and ECO slices are
-SIGNOFF PASS; both tops are SIGNOFF OPEN on the two `tool:` drop rows only, and
-every own check passes. Release 1.0's ECO stage routes every net again.
+signoff` from an empty build folder in a fresh clone): base and ECO slices
+SIGNOFF PASS, both tops SIGNOFF OPEN on the two `tool:` drop rows only. It
+has a reset fault: after a `core_rst_n` pulse with no `core_clk` edge inside
+it, an answer to a search accepted before the pulse can still leave, and
+`MATCH_COUNT` or `MISS_COUNT` can read 1.
 
-The ECO stage on main keeps the base's wires and the clock tree's wires, and
-routes again only the nets whose pins changed (run e07). It is not released:
-ECO B after A is not yet built with it, and neither ECO revision is signed
-off with it.
+Main fixes that fault in the RTL (the reset registers of the spine and of
+each slice pin clear with the synchronizer) and checks it in the top bench's
+`reset_traffic` run on both revisions. Its layout, run r03, is **not signed
+off**: the base slice misses slew at FF on one net, and the base top misses
+setup from `resp_ready` by 9.7 ps. The ECO revision was not finished in that
+run. Release 1.1 is not made.
+
+<img src="runs/r03_top_final.png" width="320" alt="umq_top routed in run r03">
 
 ## Targets and results
 
-From run r02 (release 1.0, built from commit e01e504) unless another run is
-named; run e07's figures come from commit 004b7e9 and m01's from 872cd0f. Setup at SS with 5%
-derates and 35 ps uncertainty, hold at FF, from the `signoff` command unless a
-make target is named.
+The base column is from run r03 (layout of commit aa757d2, whose design files
+equal main's). The ECO column is from run r02 (release 1.0, before the reset
+fix) unless r03 is named. Setup at SS with 5% derates and 35 ps uncertainty,
+hold at FF, from the `signoff` command unless a make target is named. A miss
+is marked **miss**.
 
-| Target | Goal | Base | ECO revision (A, then B) |
+| Target | Goal | Base (r03) | ECO revision, A then B |
 |---|---|---|---|
 | Insert and match rate per slice | one per 4 cycles | 4.00 and 4.00 | 4.00 and 4.00 |
 | First-candidate latency | at most 13 cycles | 9 | 13 |
-| Slice setup / hold | met | +10.3 / +1.3 ps | +9.8 / +1.3 ps |
-| Top setup / hold, own paths | met | +8.0 / +8.1 ps | +15.7 / +8.4 ps |
-| Flat setup / hold (`make flat-timing`) | met | +8.9 / +2.1 ps | +9.8 / +1.3 ps |
-| Clock arrival at port registers | within 55.6 ps | 44.5 / 49.6 ps | 40.7 / 46.2 ps |
-| Cells, all levels | about 116,000 | 121,877 at synthesis | - |
-| ECO cells (slice per ECO / top) | 300 / 100 | - | 79+4, 106+1 / 43 |
-| Nets routed again (slice / top) | 786 / 210 | - | 25,853 / 10,820 (r02); top 150 (e07) |
-| SLVT share | at most 25% | 5.5%, 11.7% | 6.1%, 11.9% |
-| Static drop, slice / top | 1% / 2% | 0.62% / 3.33% tool, 1.65% own | 0.62% / 3.33% tool, 1.65% own |
+| Slice setup / hold | met | +7.6 / +4.1 ps | +9.8 / +1.3 ps |
+| Slice slew | 320 ps | 325.8 ps at FF, **miss** | met |
+| Top setup / hold, own paths | met | -9.7 ps, **miss** / +1.4 ps | +15.7 / +8.4 ps |
+| Flat setup / hold (`make flat-timing`) | met | -1.2 ps, **miss** / +1.4 ps | +9.8 / +1.3 ps |
+| Clock arrival at port registers, SS / FF | within 55.6 ps | 45.3 / 38.5 ps | 40.7 / 46.2 ps |
+| Cells, all levels | about 116,000 | 120,404 at synthesis | - |
+| ECO cells (slice per ECO / top) | 300 / 100 | - | A 98+4 (r03); 79+4, 106+1 / 43 (r02) |
+| Nets routed again (slice / top) | 786 / 210 | - | A alone 340 (r03); top 150 (e07) |
+| SLVT share | at most 25% | 6.4%, 11.7% | 6.1%, 11.9% |
+| Static drop, slice / top | 1% / 2% | 0.51% / 3.52% tool | 0.62% / 3.33% tool, 1.65% own |
 | Coverage, lines and branches | 90% | slice 100%, top 99.3% | slice 100%, top 99.0% |
-| Mutants, own bench alone (m01) | 85% | slice 83.3% | slice 83.3%, top 96.7% |
-| Power at the workload | reported | 217.0 mW | 216.6 mW |
+| Mutants | 85% | slice 86.7%, top 96.7% | slice 83.3%, top 96.7% (m01) |
+| Power at the workload | reported | 228.0 mW | 216.6 mW |
 | Scan flush | every chain | 4 + 7 chains pass | 4 + 7 chains pass |
 
 Figures through an SRAM rest on typical-only SRAM views with a 10% derate and
-are estimates.
+are estimates. The bench, gatesim, coverage and mutant figures of r03 are from
+its clone at 321fa4e, before the reset pulse trials moved into
+`reset_traffic` (b718f23); at b718f23 only the design, rtl and crossings
+checks ran again on r03's slice, and the design check on the top, all
+passing.
 
 ## Closed
 
 - Both revisions of release 1.0 (run r02), with every own check, the
   hand-off views and the ECO proofs.
-- The ECO stage's causes of the router stall, read in run e06: the clock
-  tree's double-spacing rule, kept nets over new pins, and two scan enable
-  pins that stop the router.
-- With wires kept (run e07): the stage with no change routes nothing and
-  changes no net; ECO A and ECO B at the top route with 0 violations and keep
-  every clock wire (`make clock-wires-slice-a` and `clock-wires-top-b` pass),
-  and the top's frozen check counts 150 nets routed again against 210.
+- A `core_rst_n` pulse of any width resets the whole core domain (RTL at
+  aa757d2; bench `reset_traffic` with ten short pulses fails before the fix
+  and passes after it, on the base and on ECO A then B, in a -O0 Verilator
+  build). The fab domain has no reset register behind its synchronizer; no
+  bench case pulses `fab_rst_n` between two edges.
+- The ECO stage keeps the base's wires and clock wires (runs e06, e07), and
+  ECO A on r03's base routes with 0 violations (340 nets routed again).
 
 ## Open
 
-- The new ECO stage is not yet run for ECO B after A, so the shipped ECO
-  revision, its sign-off and its goals on nets routed again are open; ECO B
-  alone is not rebuilt with it either.
-- Release 1.1 (a clean `make signoff` of the new stage) is not made. The
-  clock wire check's fault case (`make clock-wires-fault`, one leaf routed
-  again in a copy) has not yet been seen to fail.
-- Slice mutants by the own bench alone: 83.3% on both revisions against 85%;
-  the survivors are listed with their reasons in run m01.
+- Base slice slew at FF: `net4354` (one `BUFx10`, 57 loads in a 36 um column)
+  reaches 325.8 ps; the wire sets it, so the net must be split before
+  routing (run r03).
+- Base top setup -9.7 ps, flat -1.2 ps: `resp_ready` drives the response port
+  register through eight buffers in series, and its clock leaf is 63 ps early
+  (run r03).
+- The ECO revision on main: ECO B after A, the ECO top, their sign-off, the
+  ECO proofs and own checks, and ECO B alone are not built. In r03, ECO B
+  after A's second router call rose from 5 markers to 159 before it was
+  stopped; cutting the calls at 16 passes left one marker on ECO A.
+- The sign-off's bench, gatesim, coverage and mutant checks have not run at
+  b718f23; the top's own drop solver did not run in r03.
+- The clock wire check's fault case (`make clock-wires-fault`) has not yet
+  been seen to fail.
 - The top's static drop: the command's model joins each slice's current at
-  one column (`signoff/pending`, `tool:` rows); the own solver gives 1.65%.
-- The slice's hold is thin (+1.3 ps at FF); the assertion guard of seven
-  slice modules is not merged; an insert burst to one slice under ECO A stalls
-  the link for 501 cycles (Design review, E-2).
+  one column (`signoff/pending`, `tool:` rows); the own solver gave 1.65% in
+  r02.
+- The bench: `wait_quiet` clears the response hold and stall settings that it
+  saves and never restores them; `core_reset_pulse` is unused; `resp_valid`
+  is checked low only from the second edge of a reset.
+- The assertion guard of seven slice modules is not merged; an insert burst
+  to one slice under ECO A stalls the link for 501 cycles (Design review,
+  E-2).
 
 ## Tools and use
 
