@@ -61,9 +61,10 @@ is marked **miss**.
 Figures through an SRAM rest on typical-only SRAM views with a 10% derate and
 are estimates. The bench, gatesim, coverage and mutant figures of r03 are from
 its clone at 321fa4e, before the reset pulse trials moved into
-`reset_traffic` (b718f23); at b718f23 only the design, rtl and crossings
-checks ran again on r03's slice, and the design check on the top, all
-passing.
+`reset_traffic` (b718f23). At b718f23 the design, rtl and crossings checks
+passed on r03's slice, and the landing checks (`make ci` on 1e7e8ab) passed
+bench, coverage and mutants at both levels (mutants: slice 86.7%, top
+93.3%).
 
 ## Closed
 
@@ -89,8 +90,8 @@ passing.
   ECO proofs and own checks, and ECO B alone are not built. In r03, ECO B
   after A's second router call rose from 5 markers to 159 before it was
   stopped; cutting the calls at 16 passes left one marker on ECO A.
-- The sign-off's bench, gatesim, coverage and mutant checks have not run at
-  b718f23; the top's own drop solver did not run in r03.
+- The sign-off's gatesim check has not run at b718f23; the top's own drop
+  solver did not run in r03.
 - The clock wire check's fault case (`make clock-wires-fault`) has not yet
   been seen to fail.
 - The top's static drop: the command's model joins each slice's current at
