@@ -92,4 +92,6 @@ Records: :doc:`r03_reset_rebuild`.
   misses setup from ``resp_ready`` by 9.7 ps.
 - ECO A routes with 0 violations on the new base, with the removal selects
   found again by function (``scripts/eco_rebuild_names.py``).
-
+- The slice's slew at FF: the placement repair splits loads 24 to a driver,
+  and probe p01 on r03's placed slice passes the sign-off's electrical and
+  slack checks (317.8 ps at SS, setup +5.6 ps, hold +7.1 ps).

@@ -72,6 +72,21 @@ SLVT twin, reported none. The SLVT twin would not have been enough: with
 routing. A 300 ps bound in the routed repair's slew check was written and
 dropped for that reason before any run.
 
+Probe p01, from a copy of r03's globally placed slice, added
+``set_max_fanout 24`` and ``repair_design`` to the placement repair
+(``flow/lib/place_repair.tcl``, in that session only): 477 buffers in 303
+nets, global route slack -5.7 ps against -21.1 ps in r03, routed repair
++10.1 ps and 55 SLVT swaps in the flow's STA. ``signoff run
+signoff/umq_slice.toml --only electrical,slack`` on it (8 threads)::
+
+   slew/func/SS  0 pins over; worst place3913/A 0.3178 ns (at most 0.32)
+   slew/func/FF  0 pins over; worst place3913/A 0.2885 ns (at most 0.32)
+   slack         48 of 48 items passed; setup +5.6 ps at SS, hold +7.1 ps at FF
+
+The change is on main. The worst slew at SS is 2.2 ps inside the limit. No
+other check of the command and no own check ran on p01, and the top and the
+ECO revision were not rebuilt on it.
+
 Top setup
 ---------
 

@@ -34,7 +34,7 @@ run. Release 1.1 is not made.
 ## Targets and results
 
 The base column is from run r03 (layout of commit aa757d2, whose design files
-equal main's). The ECO column is from run r02 (release 1.0, before the reset
+equal main's except the slice's placement repair, changed after probe p01). The ECO column is from run r02 (release 1.0, before the reset
 fix) unless r03 is named. Setup at SS with 5% derates and 35 ps uncertainty,
 hold at FF, from the `signoff` command unless a make target is named. A miss
 is marked **miss**.
@@ -44,7 +44,7 @@ is marked **miss**.
 | Insert and match rate per slice | one per 4 cycles | 4.00 and 4.00 | 4.00 and 4.00 |
 | First-candidate latency | at most 13 cycles | 9 | 13 |
 | Slice setup / hold | met | +7.6 / +4.1 ps | +9.8 / +1.3 ps |
-| Slice slew | 320 ps | 325.8 ps at FF, **miss** | met |
+| Slice slew | 320 ps | 325.8 ps at FF, **miss**; 317.8 ps at SS in p01 | met |
 | Top setup / hold, own paths | met | -9.7 ps, **miss** / +1.4 ps | +15.7 / +8.4 ps |
 | Flat setup / hold (`make flat-timing`) | met | -1.2 ps, **miss** / +1.4 ps | +9.8 / +1.3 ps |
 | Clock arrival at port registers, SS / FF | within 55.6 ps | 45.3 / 38.5 ps | 40.7 / 46.2 ps |
@@ -80,9 +80,12 @@ bench, coverage and mutants at both levels (mutants: slice 86.7%, top
 
 ## Open
 
-- Base slice slew at FF: `net4354` (one `BUFx10`, 57 loads in a 36 um column)
-  reaches 325.8 ps; the wire sets it, so the net must be split before
-  routing (run r03).
+- Base slice slew at FF: in r03 `net4354` (one `BUFx10`, 57 loads in a 36 um
+  column) reached 325.8 ps. The placement repair on main splits loads 24 to a
+  driver; probe p01 rebuilt the slice from placement with it and passed the
+  sign-off's electrical and slack checks alone (worst slew 317.8 ps at SS,
+  setup +5.6 ps, hold +7.1 ps). No other check ran on it, and neither the
+  top nor the ECO revision is rebuilt on it.
 - Base top setup -9.7 ps, flat -1.2 ps: `resp_ready` drives the response port
   register through eight buffers in series, and its clock leaf is 63 ps early
   (run r03).
