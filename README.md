@@ -47,7 +47,7 @@ is marked **miss**.
 | Slice slew | 320 ps | 325.8 ps at FF, **miss**; 317.8 ps at SS in p01 | met |
 | Top setup / hold, own paths | met | -9.7 ps, **miss** / +1.4 ps | +15.7 / +8.4 ps |
 | Flat setup / hold (`make flat-timing`) | met | -1.2 ps, **miss** / +1.4 ps | +9.8 / +1.3 ps |
-| Clock arrival at port registers, SS / FF | within 55.6 ps | 45.3 / 38.5 ps | 40.7 / 46.2 ps |
+| Clock arrival at port registers, SS / FF | within 55.6 ps | spread 45.3 / 38.5 ps (`make clock-levels`) | worst offset 40.7 / 46.2 ps (clock report) |
 | Cells, all levels | about 116,000 | 120,404 at synthesis | - |
 | ECO cells (slice per ECO / top) | 300 / 100 | - | A 98+4 (r03); 79+4, 106+1 / 43 (r02) |
 | Nets routed again (slice / top) | 786 / 210 | - | A alone 340 (r03); top 150 (e07) |
