@@ -43,11 +43,11 @@ $(TOP)/3_place.odb: $(TOP)/3_3_place_gp.odb flow/umq_top/resize.tcl
 	$(TOP_ORFS_IDEAL) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 top-cts: $(TOP)/4_cts.odb
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/umq_top/clock.tcl flow/umq_top/post_cts.tcl flow/umq_top/clock_arrival.tcl flow/umq_top/ports.tcl flow/umq_top/chains.tcl flow/lib/clock.tcl flow/lib/stitch.tcl
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/lib/hold_calls.tcl flow/umq_top/clock.tcl flow/umq_top/post_cts.tcl flow/umq_top/clock_arrival.tcl flow/umq_top/ports.tcl flow/umq_top/chains.tcl flow/lib/clock.tcl flow/lib/stitch.tcl
 	$(TOP_ORFS) do-cts
 
 top-grt: $(TOP)/5_1_grt.odb
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/umq_top/rc.tcl flow/lib/rc.tcl
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/lib/hold_calls.tcl flow/umq_top/rc.tcl flow/lib/rc.tcl
 	$(TOP_ORFS) do-5_1_grt
 
 top-route: $(TOP)/5_route.odb

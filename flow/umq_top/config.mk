@@ -54,12 +54,16 @@ export SCAN_CHAINS_TCL = $(BLOCK_DIR)/chains.tcl
 # four slices) read +6.8 ps at global route and -33.8 ps after detailed routing in the
 # flow's own report, so the top repairs setup to 40 ps instead of the common 15
 export SETUP_SLACK_MARGIN = 40
+# the setup slack that a hold buffer must leave on its path (flow/lib/hold_calls.tcl)
+export HOLD_SETUP_MARGIN = 10
 
 # clock tree
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 
 # routing
+# the repair after global routing calls setup and hold repair apart, as after the tree
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/hold_calls.tcl
 export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/rc.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

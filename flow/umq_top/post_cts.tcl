@@ -96,6 +96,7 @@ source $::env(SCAN_CHAINS_TCL)
 restitch_by_leaf $chains
 source [file join [file dirname [info script]] ports.tcl]
 buffer_bare_scan_inputs $chains
+rebuild_port_load_trees resp_ready 24 BUFx12f_ASAP7_75t_L
 estimate_parasitics -placement
 
 # input hold margin, for the repair only
@@ -108,6 +109,8 @@ set_input_delay {*}$core -min $input_hold [get_ports {ins_valid ins_header[*] re
 set_input_delay {*}$core -min $input_hold [concat $search_inputs $core_scan_in]
 set_input_delay {*}$fabric -min $input_hold [concat $ahb_inputs [get_ports {scan_in[6]}]]
 
+# setup, then hold in calls while it improves (hold_calls.tcl)
+source $::env(FLOW_LIB)/hold_calls.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose
