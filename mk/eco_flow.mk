@@ -3,6 +3,8 @@ ECO_THREADS ?= 8
 # under ECO A reached no violation at the tenth pass (run e02's probe, eight threads, six to
 # eight minutes a pass at first), and the router stops there
 ECO_ROUTE_ITERATIONS ?= 64
+# calls after the first that route the nets in the router's markers again
+ECO_ROUTE_ROUNDS ?= 4
 
 # eco_orfs(level, revision): the flow of a level on the patched copy of a revision; the
 # top's ECO takes the views of the shipped revision's slice (A, then B)
@@ -76,7 +78,7 @@ $(call eco_results,$(1),$(2))/5_route.odb: $(3) $(basename $(3)).spef $(ECO_DIR)
 	cp $(basename $(3)).sdc $(call eco_results,$(1),$(2))/6_0_base.sdc
 	$(call eco_orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/$(ECO_APPLY) RUN_LOG_NAME_STEM=6_eco \
 	  ECO_EDITS=$(CURDIR)/$(ECO_DIR)/$(2)/$(1)/edits.tcl ECO_NAME=eco_$(2) ECO_BUDGET=$(4) \
-	  ECO_BASE_SPEF=$(CURDIR)/$(basename $(3)).spef ECO_SCRIPTS=$(CURDIR)/scripts ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
+	  ECO_BASE_SPEF=$(CURDIR)/$(basename $(3)).spef ECO_SCRIPTS=$(CURDIR)/scripts ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS)
 	@grep -E 'FLW-09(8[36]|9[01239])' $(ECO_DIR)/$(2)/$(1)/logs/asap7/$(1)/eco/6_eco.log
 	$(call route_repair,$(call eco_orfs,$(1),$(2)),$(call eco_results,$(1),$(2)))
 

@@ -791,28 +791,43 @@ utl::info FLW 999 "eco $stem: [llength $nets] signal nets with changed pins to r
 # the router leaves nets with wires in place, so a new pin under a kept net's wire stays
 # shorted (run e06: 39 markers after seven passes, 23 of them shorts on M2 between a kept
 # net and a new cell's pin). The first call is cut short; the signal nets in its markers,
-# kept ones included, then lose their wires and are routed again, at most twice
+# kept ones included, then lose their wires and are routed again, in at most
+# ECO_ROUTE_ROUNDS further calls. The router's later passes can undo what its early ones
+# reached (run r03, ECO B after A: the second call had 5 markers at its fifth pass and 159
+# at its 41st), so a call that ends with more markers than the best database so far is
+# dropped, and the next one starts again from that database with another router seed
 set database 6_eco_placed.odb
 set report ""
 set routed {}
 if {[llength $nets]} {
   foreach name [route_nets signal $database 6_eco_signal.odb $nets 12] { dict set routed $name 1 }
-  set database 6_eco_signal.odb
   set report $::env(REPORTS_DIR)/eco_route_drc_signal.rpt
-  for {set round 2} {$round <= 3 && [report_violations $report] > 0} {incr round} {
+  set best [list 6_eco_signal.odb $report [report_violations $report]]
+  set seed ""
+  for {set round 2} {$round <= $::env(ECO_ROUTE_ROUNDS) + 1 && [lindex $best 2] > 0} {incr round} {
+    lassign $best database report count
     set nets [marker_nets $report]
     if {![llength $nets]} break
     set kept 0
     foreach name $nets {
       if {![dict exists $routed $name]} { incr kept }
     }
-    utl::info FLW 958 "eco $stem: [llength $nets] signal nets in the router's [report_violations $report] markers routed again, $kept of them kept until now"
-    foreach name [route_nets signal_$round $database 6_eco_signal_$round.odb $nets $::env(ECO_ROUTE_ITERATIONS)] {
-      dict set routed $name 1
+    utl::info FLW 958 "eco $stem: [llength $nets] signal nets in the router's $count markers of $database routed again, $kept of them kept until now[expr {$seed eq "" ? "" : ", router seed $seed"}]"
+    if {$seed ne ""} { set ::env(OR_SEED) $seed }
+    set names [route_nets signal_$round $database 6_eco_signal_$round.odb $nets $::env(ECO_ROUTE_ITERATIONS)]
+    unset -nocomplain ::env(OR_SEED)
+    set new_report $::env(REPORTS_DIR)/eco_route_drc_signal_$round.rpt
+    set new_count [report_violations $new_report]
+    if {$new_count <= $count} {
+      foreach name $names { dict set routed $name 1 }
+      set best [list 6_eco_signal_$round.odb $new_report $new_count]
+      set seed ""
+    } else {
+      utl::warn FLW 937 "eco $stem: call $round ended with $new_count markers, more than the $count of $database, which the next call starts from again"
+      set seed [expr {$round * 7919}]
     }
-    set database 6_eco_signal_$round.odb
-    set report $::env(REPORTS_DIR)/eco_route_drc_signal_$round.rpt
   }
+  lassign $best database report
 }
 
 if {[dict size $::stitches]} {
