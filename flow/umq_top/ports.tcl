@@ -43,10 +43,12 @@ proc buffer_bare_scan_inputs {chains} {
 }
 
 # load trees behind an input port
-# in run r03 the placement repairs had strung the 146 port-register loads of the gate that
-# resp_ready drives (the response port's load enable) into a buffer tree up to nine deep,
-# inside a box of 12 x 22 um; setup repair after the clock tree left -10.9 ps there and the
-# routed top missed setup by 9.7 ps on it. A tree deeper than one buffer behind a gate that
+# in run r03 the placement repairs had strung the 147 port-register loads of the gate that
+# resp_ready drives (the response port's load enable) into a buffer tree eight deep, inside
+# a box of 12 x 22 um; setup repair after the clock tree left -10.9 ps there and the routed
+# top missed setup by 9.7 ps on it. In run r04 the load enables behind ins_valid and
+# srch_valid had trees nine deep (257 and 181 loads), and srch_valid's missed setup by
+# 18.8 ps at global route. A tree deeper than one buffer behind a gate that
 # the port reaches through buffers is taken apart and built again as one level: loads in
 # order along the longer side of their box, in runs of at most $group, each run behind one
 # buffer at its centre. Timing repair then sizes the buffers and the gate.

@@ -96,7 +96,9 @@ source $::env(SCAN_CHAINS_TCL)
 restitch_by_leaf $chains
 source [file join [file dirname [info script]] ports.tcl]
 buffer_bare_scan_inputs $chains
-rebuild_port_load_trees resp_ready 24 BUFx12f_ASAP7_75t_L
+foreach port {ins_valid srch_valid resp_ready} {
+  rebuild_port_load_trees $port 24 BUFx12f_ASAP7_75t_L
+}
 estimate_parasitics -placement
 
 # input hold margin, for the repair only
