@@ -73,3 +73,4 @@ the stage did not produce the figure.
    "m01", "both", "mutants by the top-level bench alone with new slice 0 cases: slice 83.3% on both revisions, ECO top control 100%", "-", "-", "-", "-", "-", "-", "-", ":doc:`m01_mutants`"
    "r03", "both", "the short core reset fix laid out again (make signoff on aa757d2, stopped in ECO B after A): base slice FAIL on slew at FF (325.8 ps against 320), base top FAIL on setup (-9.7 ps, resp_ready into the response port register); ECO A routed with 0 violations", "-", "4,836.5 and 1,717.9", "-0.010", "-0.104", "+0.001", "0", "0", ":doc:`r03_reset_rebuild`"
    "p01", "umq_slice", "probe from placement on r03: loads split 24 to a driver in the placement repair; electrical and slack checks only, both pass (slew 317.8 ps at SS)", "-", "-", "+0.006", "0", "+0.007", "-", "-", ":doc:`r03_reset_rebuild`"
+   "p02", "umq_top", "probe from r03's placed top: resp_ready's load tree rebuilt, hold repair in calls; the flow's routed repair read (no sign-off check ran)", "-", "-", "+0.024", "0", "-", "-", "0 (router)", ":doc:`p02_top_load_tree`"
