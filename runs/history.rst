@@ -95,3 +95,20 @@ Records: :doc:`r03_reset_rebuild`.
 - The slice's slew at FF: the placement repair splits loads 24 to a driver,
   and probe p01 on r03's placed slice passes the sign-off's electrical and
   slack checks (317.8 ps at SS, setup +5.6 ps, hold +7.1 ps).
+
+Run r04
+-------
+
+Records: :doc:`p02_top_load_tree`, :doc:`r04_reset_signoff`.
+
+- The base with the short core reset fix is signed off at both levels: the
+  slice is SIGNOFF PASS and the top SIGNOFF OPEN on its two ``tool:`` drop
+  rows only, and every own check passes (flat timing +10.1 ps setup, +4.5 ps
+  hold).
+- The top's setup from the link handshake inputs: after the clock tree, the
+  load trees behind ``ins_valid``, ``srch_valid`` and ``resp_ready`` are
+  taken apart and built again one buffer deep (``flow/umq_top/ports.tcl``),
+  and the hold repair runs in calls of its own while it improves
+  (``flow/lib/hold_calls.tcl``); top setup +31.2 ps at SS (r03 -9.7 ps).
+- The slice's slew at FF: 288.5 ps (317.8 ps at SS), with the placement
+  repair's fan-out bound of 24.

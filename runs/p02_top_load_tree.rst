@@ -51,7 +51,7 @@ Stage                       r03              p02
 ==========================  ===============  ===============
 Clock tree, setup / hold    -10.9 / +10.1    +41.3 / +2.2
 Global route, setup / hold  -20.2 / +10.0    +22.2 / +2.7
-Routed repair, setup / hold -16.7 / +1.6     +23.8 / -0.7
+Routed, setup / hold        -16.7 / +1.6     +23.8 / -0.7
 ==========================  ===============  ===============
 
 The routed hold figure includes the 25 ps that the repair adds to the

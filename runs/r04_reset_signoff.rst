@@ -1,0 +1,92 @@
+Run r04: the short core reset fix signed off at both levels of the base
+=======================================================================
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of main with
+``build`` linked to an empty folder, at the pinned thread counts (flow 8, ECO
+8, sign-off 4, top sign-off 8). It ran in two parts.
+
+- Part 1 started at 05:01:24 UTC on 8ba068c (resp_ready's load tree rebuilt,
+  hold repair in calls). At 05:05, before any ECO stage, the clone moved to
+  f22cb8a, which changes only the ECO router calls. The base slice was laid
+  out and its views written; its layout equals probe p01's through the clock
+  tree (same database checksums). The top's clock tree met setup on
+  ``resp_ready`` but global route read -18.8 ps on ``srch_valid`` into
+  ``u_search_path.port_source[2]_reg``, behind a chain of seven
+  ``load_slew`` buffers. Every process was stopped at 06:28.
+- Part 2 started at 06:29:17 on 0baf761 (the load trees of ``ins_valid`` and
+  ``srch_valid`` rebuilt as well), in the same clone and build folder. The
+  slice's inputs had not changed, so make rebuilt the top from its clock
+  tree and started the slice's sign-off and ECO stages again.
+
+The top's sign-off then failed only on its pending row for setup, which no
+longer had a miss under it. That row and the flat-timing row were removed
+(d10d7f1), and ``make signoff-top-only SIGNOFF_FLAGS=--record`` ran again at
+four threads, followed by ``make ir-top``.
+
+Results, base
+-------------
+
+==========================  =============================================
+Configuration or check      Result
+==========================  =============================================
+umq_slice                   SIGNOFF PASS, 27 passed. Setup +5.6 ps at SS
+                            (``scan_en`` into the response clock gate),
+                            hold +7.1 ps at FF, worst slew 317.8 ps at SS
+                            and 288.5 ps at FF, drop 0.76%, lines and
+                            branches 100%, mutants 86.7% (control 100%)
+umq_top                     SIGNOFF OPEN, 27 passed, open on the two
+                            ``tool:`` drop rows only (VDD 3.24%, VSS
+                            3.52%). Setup +31.2 ps at SS (``resp_ready``
+                            into ``resp_header[0]_reg``), hold +4.5 ps at
+                            FF, lines 99.3%, branches 99.3%, mutants
+                            96.7% (control 95.0%)
+Own checks                  reset check, floorplan checks, scan flush (4
+                            slice chains of 1,133 flops, 7 top chains of
+                            4,532, 777 and 84 flops, 0 errors), Vt mix (6.4% and 10.3%
+                            SLVT), clock levels (core_clk spread 33.4 ps
+                            at SS, 30.5 ps at FF) and flat timing (setup
+                            +10.1 ps, hold +4.5 ps) pass; the own drop
+                            solver gives VDD 1.70%, VSS 1.67%
+==========================  =============================================
+
+At the top, setup moved from -9.7 ps (r03) to +31.2 ps. The flow's own
+readings of the top, setup at SS and hold at FF with the repair's extra
+25 ps on every input:
+
+==========================  ================  ================
+Stage                       Part 1            Part 2
+==========================  ================  ================
+Trees rebuilt               ``resp_ready``    all three ports
+Clock tree, setup / hold    -6.0 / +10.0      +40.5 / +10.0
+Global route, setup / hold  -18.8 / +10.4     +36.6 / +10.5
+Routed, setup / hold        not reached       +22.8 / +2.6
+==========================  ================  ================
+
+Part 2's log: ``_06698_: 32 buffers up to 10 deep before 257 loads
+replaced by 11 buffers of up to 24 loads`` (``ins_valid``), ``_07638_: 13
+buffers up to 9 deep before 181 loads replaced by 8 buffers of up to 23
+loads`` (``srch_valid``), and 7 buffers each on ``resp_ready``'s two
+gates.
+
+ECO revision
+------------
+
+ECO A routed with 0 violations (98 cells added, 7 moved, 254 signal nets
+routed again, 2 clock leaves joined). Its first router call ended at 50
+markers after 12 passes and the second reached 0 at its sixth pass, as a
+probe on p01's slice with the earlier router calls had shown. ECO B after A
+(112 cells added, 268 nets) was still routing at the time of this record:
+its first call ended at 70 markers, and its second fell to 10 by the third
+pass and then rose each time the router changed its strategy (17 at pass
+17, 151 at pass 25, 161 at pass 33, 263 at pass 41). The ECO top, the ECO
+sign-offs and the ECO revision's own checks had not run. ``make
+eco-check-slice-a`` on this run's databases passes (6,094 functions equal)
+and fails on the unchanged netlist, as it should.
+
+.. image:: r04_slice_final.png
+   :width: 320
+   :alt: umq_slice routed in run r04
+
+.. image:: r04_top_final.png
+   :width: 320
+   :alt: umq_top routed in run r04
