@@ -24,47 +24,46 @@ it, an answer to a search accepted before the pulse can still leave, and
 
 Main fixes that fault in the RTL (the reset registers of the spine and of
 each slice pin clear with the synchronizer) and checks it in the top bench's
-`reset_traffic` run on both revisions. Its layout, run r03, is **not signed
-off**: the base slice misses slew at FF on one net, and the base top misses
-setup from `resp_ready` by 9.7 ps. The ECO revision was not finished in that
-run. Release 1.1 is not made.
+`reset_traffic` run. Its base layout, run r04 (commits 0baf761 to d10d7f1,
+whose design, flow and sign-off files equal main's), is **signed off at both
+levels**: the slice is SIGNOFF PASS and the top SIGNOFF OPEN on its two
+`tool:` drop rows only, and every own check passes. The ECO revision (A then
+B) on this base is **not finished**: ECO A routed with 0 violations, and ECO
+B after A was still in the router when these figures were taken. Release 1.1
+is not made.
 
-<img src="runs/r03_top_final.png" width="320" alt="umq_top routed in run r03">
+<img src="runs/r04_top_final.png" width="320" alt="umq_top routed in run r04">
 
 ## Targets and results
 
-The base column is from run r03 (layout of commit aa757d2, whose design files
-equal main's except the slice's placement repair, changed after probe p01). The ECO column is from run r02 (release 1.0, before the reset
-fix) unless r03 is named. Setup at SS with 5% derates and 35 ps uncertainty,
-hold at FF, from the `signoff` command unless a make target is named. A miss
-is marked **miss**.
+The base column is from run r04. The ECO column is from run r02 (release
+1.0, before the reset fix) unless r04 is named. Setup at SS with 5% derates
+and 35 ps uncertainty, hold at FF, from the `signoff` command unless a make
+target is named. A miss is marked **miss**.
 
-| Target | Goal | Base (r03) | ECO revision, A then B |
+| Target | Goal | Base (r04) | ECO revision, A then B |
 |---|---|---|---|
 | Insert and match rate per slice | one per 4 cycles | 4.00 and 4.00 | 4.00 and 4.00 |
 | First-candidate latency | at most 13 cycles | 9 | 13 |
-| Slice setup / hold | met | +7.6 / +4.1 ps | +9.8 / +1.3 ps |
-| Slice slew | 320 ps | 325.8 ps at FF, **miss**; 317.8 ps at SS in p01 | met |
-| Top setup / hold, own paths | met | -9.7 ps, **miss** / +1.4 ps | +15.7 / +8.4 ps |
-| Flat setup / hold (`make flat-timing`) | met | -1.2 ps, **miss** / +1.4 ps | +9.8 / +1.3 ps |
-| Clock arrival at port registers, SS / FF | within 55.6 ps | spread 45.3 / 38.5 ps (`make clock-levels`) | worst offset 40.7 / 46.2 ps (clock report) |
-| Cells, all levels | about 116,000 | 120,404 at synthesis | - |
-| ECO cells (slice per ECO / top) | 300 / 100 | - | A 98+4 (r03); 79+4, 106+1 / 43 (r02) |
-| Nets routed again (slice / top) | 786 / 210 | - | A alone 340 (r03); top 150 (e07) |
-| SLVT share | at most 25% | 6.4%, 11.7% | 6.1%, 11.9% |
-| Static drop, slice / top | 1% / 2% | 0.51% / 3.52% tool | 0.62% / 3.33% tool, 1.65% own |
+| Slice setup / hold | met | +5.6 / +7.1 ps | +9.8 / +1.3 ps |
+| Slice slew | 320 ps | 317.8 ps at SS, 288.5 ps at FF | met |
+| Top setup / hold, own paths | met | +31.2 / +4.5 ps | +15.7 / +8.4 ps |
+| Flat setup / hold (`make flat-timing`) | met | +10.1 / +4.5 ps | +9.8 / +1.3 ps |
+| Clock arrival at port registers, SS / FF | within 55.6 ps | spread 33.4 / 30.5 ps (`make clock-levels`) | worst offset 40.7 / 46.2 ps (clock report) |
+| Cells, all levels | about 116,000 | 110,552 at synthesis | - |
+| ECO cells (slice per ECO / top) | 300 / 100 | - | A 98+7 (r04); 79+4, 106+1 / 43 (r02) |
+| Nets routed again (slice / top) | 786 / 210 | - | A alone 254 (r04); top 150 (e07) |
+| SLVT share | at most 25% | 6.4%, 10.3% | 6.1%, 11.9% |
+| Static drop, slice / top | 1% / 2% | 0.76% / 3.52% tool, 1.70% own | 0.62% / 3.33% tool, 1.65% own |
 | Coverage, lines and branches | 90% | slice 100%, top 99.3% | slice 100%, top 99.0% |
 | Mutants | 85% | slice 86.7%, top 96.7% | slice 83.3%, top 96.7% (m01) |
-| Power at the workload | reported | 228.0 mW | 216.6 mW |
+| Power at the workload | reported | 228.3 mW | 216.6 mW |
 | Scan flush | every chain | 4 + 7 chains pass | 4 + 7 chains pass |
 
 Figures through an SRAM rest on typical-only SRAM views with a 10% derate and
-are estimates. The bench, gatesim, coverage and mutant figures of r03 are from
-its clone at 321fa4e, before the reset pulse trials moved into
-`reset_traffic` (b718f23). At b718f23 the design, rtl and crossings checks
-passed on r03's slice, and the landing checks (`make ci` on 1e7e8ab) passed
-bench, coverage and mutants at both levels (mutants: slice 86.7%, top
-93.3%).
+are estimates. The top's verdict is from the second run of its sign-off in
+r04, after the pending rows for its setup and flat timing, which no longer
+had a miss under them, were removed (d10d7f1).
 
 ## Closed
 
@@ -73,36 +72,34 @@ bench, coverage and mutants at both levels (mutants: slice 86.7%, top
 - A `core_rst_n` pulse of any width resets the whole core domain (RTL at
   aa757d2; bench `reset_traffic` with ten short pulses fails before the fix
   and passes after it, on the base and on ECO A then B, in a -O0 Verilator
-  build). The fab domain has no reset register behind its synchronizer; no
-  bench case pulses `fab_rst_n` between two edges.
-- The ECO stage keeps the base's wires and clock wires (runs e06, e07), and
-  ECO A on r03's base routes with 0 violations (340 nets routed again).
+  build). The base with it is signed off (run r04).
+- The top's setup from the link handshake inputs: the load trees behind
+  `ins_valid`, `srch_valid` and `resp_ready` are built again one buffer deep
+  after the clock tree, and hold repair runs in calls while it improves
+  (probe p02, run r04).
+- The slice's slew at FF (288.5 ps in r04).
+- ECO A on r04's base routes with 0 violations, and `make eco-check-slice-a`
+  proves it and fails on the unchanged netlist.
 
 ## Open
 
-- Base slice slew at FF: in r03 `net4354` (one `BUFx10`, 57 loads in a 36 um
-  column) reached 325.8 ps. The placement repair on main splits loads 24 to a
-  driver; probe p01 rebuilt the slice from placement with it and passed the
-  sign-off's electrical and slack checks alone (worst slew 317.8 ps at SS,
-  setup +5.6 ps, hold +7.1 ps). No other check ran on it, and neither the
-  top nor the ECO revision is rebuilt on it.
-- Base top setup -9.7 ps, flat -1.2 ps: `resp_ready` drives the response port
-  register through eight buffers in series, and its clock leaf is 63 ps early
-  (run r03).
-- The ECO revision on main: ECO B after A, the ECO top, their sign-off, the
-  ECO proofs and own checks, and ECO B alone are not built. In r03, ECO B
-  after A's second router call rose from 5 markers to 159 before it was
-  stopped; cutting the calls at 16 passes left one marker on ECO A.
-- The sign-off's gatesim check has not run at b718f23; the top's own drop
-  solver did not run in r03.
+- The ECO revision on r04's base: ECO B after A, the ECO top, their
+  sign-off, the ECO proofs of the shipped slice and top, the ECO revision's
+  own checks and the hand-off. In r04, ECO B after A's second router call
+  fell to 10 markers by its third pass and rose to 263 at its 41st, each
+  rise at a change of the router's strategy (passes 17, 25, 33, 41); r03's
+  ECO B after A behaved alike. The router calls after the first now drop a
+  result that is worse than the best so far and try again with another
+  seed, which has not yet run to its end on real data. Calls cut at about
+  16 passes would keep the best results seen in r03 and r04.
 - The clock wire check's fault case (`make clock-wires-fault`) has not yet
   been seen to fail.
 - The top's static drop: the command's model joins each slice's current at
-  one column (`signoff/pending`, `tool:` rows); the own solver gave 1.65% in
-  r02.
+  one column (`signoff/pending`, `tool:` rows); the own solver gives 1.70%.
 - The bench: `wait_quiet` clears the response hold and stall settings that it
   saves and never restores them; `core_reset_pulse` is unused; `resp_valid`
-  is checked low only from the second edge of a reset.
+  is checked low only from the second edge of a reset; no case pulses
+  `fab_rst_n` between two edges.
 - The assertion guard of seven slice modules is not merged; an insert burst
   to one slice under ECO A stalls the link for 501 cycles (Design review,
   E-2).
