@@ -1,8 +1,10 @@
 ECO_THREADS ?= 8
-# the router's passes, as many as the base flow's router may take; routing every net again
-# under ECO A reached no violation at the tenth pass (run e02's probe, eight threads, six to
-# eight minutes a pass at first), and the router stops there
-ECO_ROUTE_ITERATIONS ?= 64
+# the router's passes in the calls after the first. Every call seen reached its fewest
+# markers by the 16th pass and rose at each later change of the router's strategy (passes
+# 17, 25, 33 and 41): ECO B after A went from 10 markers at pass 3 to 263 at pass 41 in run
+# r04, and from 5 at pass 5 to 159 at pass 41 in r03, while ECO A's calls ended at 0 by
+# pass 6. A call that reaches no violation stops there.
+ECO_ROUTE_ITERATIONS ?= 16
 # calls after the first that route the nets in the router's markers again
 ECO_ROUTE_ROUNDS ?= 4
 
