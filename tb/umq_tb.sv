@@ -1043,15 +1043,6 @@ module umq_tb;
     push_search(search_of(new_header(16'h0a11, 24'h0000a2, 32'h0000_00a2), 0, 0));
   endfunction
 
-  task automatic core_reset_pulse(int cycles);
-    @(posedge core_clk);
-    #(period_ns * (0.1 + 0.08 * real'(random_below(10))));
-    core_rst_n = 1'b0;
-    repeat (cycles) @(posedge core_clk);
-    #(period_ns * 0.3);
-    core_rst_n = 1'b1;
-  endtask
-
   task automatic report_first_traffic();
     core_cycles(3);
     $display("first transfers after core reset release: insert at +%0d, search at +%0d cycles, ready at +%0d and +%0d",
