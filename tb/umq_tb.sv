@@ -960,7 +960,11 @@ module umq_tb;
   task automatic wait_quiet(int limit = 20000);
     int waited;
     bit saved_hold;
+    int saved_stall;
+    int saved_burst;
     saved_hold = resp_hold_low;
+    saved_stall = resp_stall_percent;
+    saved_burst = resp_burst_percent;
     resp_hold_low = 0;
     resp_stall_percent = 0;
     resp_burst_percent = 0;
@@ -992,6 +996,9 @@ module umq_tb;
       end
     end
     core_cycles(4);
+    resp_hold_low = saved_hold;
+    resp_stall_percent = saved_stall;
+    resp_burst_percent = saved_burst;
   endtask
 
   task automatic wait_answered(logic [15:0] id, int limit = 4000);
@@ -2158,6 +2165,7 @@ module umq_tb;
     generator_probe_percent = 40;
     resp_stall_percent = 15;
     random_phase(2000);
+    resp_stall_percent = 0;
     wait_quiet();
     check_registers();
     bench_case = "";
@@ -2507,6 +2515,7 @@ module umq_tb;
     end
     generator_on = 0;
     background_on = 0;
+    resp_stall_percent = 0;
     wait_quiet();
     check_registers();
     bench_case = "";
@@ -2735,6 +2744,8 @@ module umq_tb;
     generator_on = 0;
     background_on = 0;
     background_table = 0;
+    resp_stall_percent = 0;
+    resp_burst_percent = 0;
     wait_quiet();
     ahb_write(12'h000, 32'h0);
     check_registers(8'h90);
@@ -2768,6 +2779,7 @@ module umq_tb;
     background_on = 1;
     random_phase(1500);
     background_on = 0;
+    resp_stall_percent = 0;
     wait_quiet();
     check_registers();
 
@@ -3236,6 +3248,8 @@ module umq_tb;
     generator_on = 0;
     background_on = 0;
     background_table = 0;
+    resp_stall_percent = 0;
+    resp_burst_percent = 0;
     wait_quiet();
     check_registers();
   endtask
