@@ -167,6 +167,7 @@ module umq_tb;
   longint first_srch_ready_after_release = -1;
   int core_reset_count = 0;
   bit core_reset_fell = 0;
+  bit core_outputs_held = 0;
   bit link_must_stop = 0;
   bit inserts_must_stop = 0;
 
@@ -248,6 +249,24 @@ module umq_tb;
   always @(negedge core_rst_n)
     core_reset_fell = 1;
 
+  // link outputs low from the fall of core_rst_n until the reset ends for the block
+  function automatic void expect_link_outputs_low(string when);
+    if (ins_ready !== 1'b0 || srch_ready !== 1'b0 || resp_valid !== 1'b0)
+      fail($sformatf("cycle %0d ins_ready %b srch_ready %b resp_valid %b %s", cycle, ins_ready, srch_ready,
+                     resp_valid, when));
+  endfunction
+
+  // the outputs fall through a path with no delay, so they are sampled 1 ps after the fall
+  always @(negedge core_rst_n) begin
+    core_outputs_held = 1;
+    #0.001;
+    expect_link_outputs_low("1 ps after core_rst_n fell");
+  end
+
+  always @(posedge ins_ready or posedge srch_ready or posedge resp_valid)
+    if (core_outputs_held)
+      expect_link_outputs_low("while the core is in reset");
+
   // core_clk edge: monitor, model and drivers
   always @(posedge core_clk) begin
     cycle = cycle + 1;
@@ -265,13 +284,6 @@ module umq_tb;
           void'(insert_queue.pop_front());
         if (srch_valid && srch_ready === 1'b1 && search_queue.size() != 0)
           void'(search_queue.pop_front());
-      end else begin
-        if (ins_ready !== 1'b0)
-          fail($sformatf("cycle %0d ins_ready is %b while core reset is asserted", cycle, ins_ready));
-        if (srch_ready !== 1'b0)
-          fail($sformatf("cycle %0d srch_ready is %b while core reset is asserted", cycle, srch_ready));
-        if (resp_valid !== 1'b0)
-          fail($sformatf("cycle %0d resp_valid is %b while core reset is asserted", cycle, resp_valid));
       end
       core_reset_edges++;
       core_started = 1;
@@ -296,6 +308,7 @@ module umq_tb;
       // for the first ready is offered from the next cycle
       if (core_logic_reset && cycle == release_cycle + 1) begin
         core_logic_reset = 0;
+        core_outputs_held = 0;
         if (first_traffic_on_release)
           queue_first_traffic();
         first_traffic_on_release = 0;
