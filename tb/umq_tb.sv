@@ -563,6 +563,28 @@ module umq_tb;
   int unsigned ahb_completed = 0;
   int unsigned ahb_errors = 0;
 
+  bit fab_reset_fell = 0;
+  bit fab_reset_window = 0;
+
+  // slave outputs idle from the fall of fab_rst_n until the reset ends for the block
+  function automatic void expect_slave_idle(string when);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail($sformatf("fab cycle %0d hreadyout %b hresp %b %s", fab_cycle, ahb_hreadyout, ahb_hresp, when));
+  endfunction
+
+  // a pulse with no fab_clk edge inside resets the slave all the same, so the edge after it is
+  // taken as a reset edge and as the first edge after release
+  always @(negedge fab_rst_n) begin
+    fab_reset_fell = 1;
+    fab_reset_window = 1;
+    #0.001;
+    expect_slave_idle("1 ps after fab_rst_n fell");
+  end
+
+  always @(negedge ahb_hreadyout or posedge ahb_hresp)
+    if (fab_reset_window)
+      expect_slave_idle("while fab logic is in reset");
+
   always @(posedge fab_clk) begin
     fab_cycle = fab_cycle + 1;
     if (core_logic_reset || !core_rst_n)
@@ -574,9 +596,13 @@ module umq_tb;
     if (!fab_rst_n) begin
       fab_in_reset = 1;
       fab_release_edges = 0;
+    end else if (fab_reset_fell) begin
+      fab_in_reset = 1;
+      fab_release_edges = 1;
     end else if (fab_in_reset) begin
       fab_release_edges++;
     end
+    fab_reset_fell = 0;
 
     if (fab_in_reset) begin
       // the master is reset with the fabric and drops what it has not yet presented
@@ -585,9 +611,6 @@ module umq_tb;
           ahb_state[ahb_queue[i].tag] = 2;
       if (fab_reset_edges == 0)
         ahb_queue.delete();
-      if (fab_reset_edges != 0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
-        fail($sformatf("fab cycle %0d hreadyout %b hresp %b while fab logic is in reset", fab_cycle, ahb_hreadyout,
-                       ahb_hresp));
       fab_reset_edges++;
       fab_started = 1;
       if (data_active) begin
@@ -602,6 +625,7 @@ module umq_tb;
       error_first = 0;
       if (fab_release_edges == 2) begin
         fab_in_reset = 0;
+        fab_reset_window = 0;
         fab_reset_end = fab_cycle;
         if (ahb_queue.size() != 0)
           start_address_phase();
