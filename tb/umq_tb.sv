@@ -565,6 +565,7 @@ module umq_tb;
 
   bit fab_reset_fell = 0;
   bit fab_reset_window = 0;
+  int unsigned fab_reset_transfers = 0;
 
   // slave outputs idle from the fall of fab_rst_n until the reset ends for the block
   function automatic void expect_slave_idle(string when);
@@ -584,6 +585,11 @@ module umq_tb;
   always @(negedge ahb_hreadyout or posedge ahb_hresp)
     if (fab_reset_window)
       expect_slave_idle("while fab logic is in reset");
+
+  // link transfers taken while the slave is in reset
+  always @(posedge core_clk)
+    if (fab_reset_window)
+      fab_reset_transfers += int'(ins_valid && ins_ready === 1'b1) + int'(srch_valid && srch_ready === 1'b1);
 
   always @(posedge fab_clk) begin
     fab_cycle = fab_cycle + 1;
@@ -3131,6 +3137,7 @@ module umq_tb;
     ahb_read(12'h100, data);
     $display("after core reset: INSERT_COUNT[0] %0d", data);
     reset_pulse_trials();
+    fab_pulse_trials();
   endtask
 
   // core_rst_n low from fall to rise, each given in periods after the rising edge of core_clk
@@ -3243,6 +3250,169 @@ module umq_tb;
     end
     wait_quiet();
     check_registers();
+    bench_case = "";
+  endtask
+
+  // fab_rst_n low from fall to rise, each given in fab_clk periods after the rising edge of
+  // fab_clk before it, falling after edge number after with the given number of edges inside
+  task automatic fab_reset_around(longint after, int edges, real fall, real rise);
+    real fab_period;
+    longint fall_edge;
+    fab_period = 2.0 * period_ns;
+    do begin
+      @(posedge fab_clk);
+      #(fab_period * fall);
+    end while (fab_cycle < after);
+    fall_edge = fab_cycle;
+    fab_rst_n = 1'b0;
+    if (edges == 0) begin
+      #(fab_period * (rise - fall));
+    end else begin
+      repeat (edges) @(posedge fab_clk);
+      #(fab_period * rise);
+    end
+    fab_rst_n = 1'b1;
+    if (fall_edge != after || fab_cycle - fall_edge != longint'(edges))
+      fail($sformatf("fab reset pulse fell after fab_clk edge %0d, expected %0d, with %0d edges inside, expected %0d",
+                     fall_edge, after, fab_cycle - fall_edge, edges));
+  endtask
+
+  localparam logic [7:0] PULSE_WRITE_SET = 8'h5a;
+  localparam logic [7:0] PULSE_READ_SET = 8'h5b;
+  localparam logic [7:0] PULSE_CHECK_SET = 8'h5c;
+  // an access behind a handshake that has not returned to zero: 8 cycles and up to 8 more
+  localparam int PULSE_FIRST_CYCLES = 16;
+
+  // fab reset pulses shorter than a fab_clk period during a table access or just after one, with
+  // traffic on the links. offset counts fab_clk edges from the one that samples the address
+  // phase, or from the one that ends the data phase. In the last two trials a core reset pulse
+  // comes first, so that the core side holds the write until the table clear ends
+  task automatic fab_pulse_trials();
+    bit writes [14] = '{1, 1, 1, 1, 0, 0, 0, 0, 1, 1, 0, 0, 1, 1};
+    bit ended [14] = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 0, 0};
+    bit held [14] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1};
+    int offset [14] = '{0, 0, 1, 2, 0, 0, 1, 3, 0, 1, 0, 1, 1, 2};
+    int edges [14] = '{0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 1, 0, 0, 1};
+    real fall [14] = '{0.15, 0.6, 0.3, 0.75, 0.2, 0.55, 0.05, 0.9, 0.25, 0.5, 0.7, 0.4, 0.35, 0.65};
+    real rise [14] = '{0.65, 0.35, 0.8, 0.2, 0.55, 0.3, 0.9, 0.4, 0.7, 0.1, 0.45, 0.95, 0.75, 0.25};
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] seen;
+    logic [31:0] read_value;
+    logic [31:0] check_value;
+    logic [31:0] expected;
+    logic [7:0] tag;
+    logic [7:0] first_tag;
+    longint after;
+    int unsigned transfers_before;
+    int unsigned transfers [14];
+    int unsigned window_transfers;
+    bit performed;
+    string access;
+
+    bench_case = "fab_pulse";
+    read_value = random_word() & 32'hfffb_ffff;
+    check_value = ~read_value & 32'hfffb_ffff;
+    ahb_write(12'h800 + 12'(8 * PULSE_READ_SET), read_value);
+    ahb_write(12'h804 + 12'(8 * PULSE_READ_SET), 32'h0);
+    ahb_write(12'h800 + 12'(8 * PULSE_CHECK_SET), check_value);
+    ahb_write(12'h804 + 12'(8 * PULSE_CHECK_SET), 32'h0);
+    model.table_word[PULSE_READ_SET] = {32'h0, read_value};
+    model.table_word[PULSE_CHECK_SET] = {32'h0, check_value};
+    generator_on = 1;
+    window_transfers = 0;
+    for (int trial = 0; trial < 14; trial++) begin
+      // the access starts with the crossing idle
+      while (ahb_queue.size() != 0 || data_active)
+        @(negedge fab_clk);
+      repeat (12) @(negedge fab_clk);
+      if (held[trial]) begin
+        core_reset_around(0, 0.3, 0.6);
+        @(negedge core_clk);
+        while (core_logic_reset)
+          @(negedge core_clk);
+        @(negedge fab_clk);
+      end
+      old_word = model.table_word[PULSE_WRITE_SET];
+      new_word = {random_word() & 32'hfeff_ffdf, random_word() & 32'hfffb_ffff};
+      if (held[trial]) begin
+        new_word[31:0] = '0;
+        tag = ahb_issue(1'b1, 12'h804 + 12'(8 * PULSE_WRITE_SET), new_word[63:32]);
+      end else if (writes[trial]) begin
+        ahb_write(12'h800 + 12'(8 * PULSE_WRITE_SET), new_word[31:0]);
+        repeat (12) @(negedge fab_clk);
+        tag = ahb_issue(1'b1, 12'h804 + 12'(8 * PULSE_WRITE_SET), new_word[63:32]);
+      end else begin
+        tag = ahb_issue(1'b0, 12'h800 + 12'(8 * PULSE_READ_SET), '0);
+      end
+      if (ended[trial]) begin
+        while (!(data_active && data_phase.tag == tag && ahb_hreadyout === 1'b1))
+          @(negedge fab_clk);
+      end else begin
+        while (!(address_active && address_phase.tag == tag))
+          @(negedge fab_clk);
+      end
+      after = fab_cycle + 1 + longint'(offset[trial]);
+      if (held[trial])
+        access = "TABLE_HI write in the table clear";
+      else if (writes[trial])
+        access = "TABLE_HI write";
+      else
+        access = "TABLE_LO read";
+      if (ended[trial])
+        access = $sformatf("%s, pulse %0d edges after its data phase ended", access, offset[trial]);
+      else
+        access = $sformatf("%s, pulse %0d edges after its address phase", access, offset[trial]);
+
+      // the pulse, then a read in the first cycle after the reset ends
+      transfers_before = fab_reset_transfers;
+      fab_reset_around(after, edges[trial], fall[trial], rise[trial]);
+      @(posedge fab_clk);
+      @(negedge fab_clk);
+      if (writes[trial])
+        first_tag = ahb_issue(1'b0, 12'h804 + 12'(8 * PULSE_WRITE_SET), '0);
+      else
+        first_tag = ahb_issue(1'b0, 12'h800 + 12'(8 * PULSE_CHECK_SET), '0);
+      ahb_wait(first_tag);
+      transfers[trial] = fab_reset_transfers - transfers_before;
+      window_transfers += transfers[trial];
+
+      // a write is performed whole if its request went up, which with the crossing idle is at
+      // the edge after its address phase
+      performed = ended[trial] || offset[trial] > 0;
+      if (!ended[trial] && ahb_state[tag] != 2)
+        fail($sformatf("trial %0d (%s): the access ended before the pulse", trial, access));
+      if (ended[trial] && (ahb_state[tag] != 1 || ahb_error[tag] ||
+                           (!writes[trial] && ahb_rdata[tag] !== read_value)))
+        fail($sformatf("trial %0d (%s): state %0d error %b read %h", trial, access, ahb_state[tag], ahb_error[tag],
+                       ahb_rdata[tag]));
+      expected = !writes[trial] ? check_value : performed ? new_word[63:32] : old_word[63:32];
+      if (ahb_state[first_tag] != 1 || ahb_error[first_tag] || ahb_address_cycle[first_tag] != fab_reset_end + 1)
+        fail($sformatf("trial %0d (%s): first access after it state %0d error %b, sampled %0d edges after the reset ended, expected 1",
+                       trial, access, ahb_state[first_tag], ahb_error[first_tag],
+                       ahb_address_cycle[first_tag] - fab_reset_end));
+      else if (ahb_rdata[first_tag] !== expected)
+        fail($sformatf("trial %0d (%s): first access after it read %h, expected %h", trial, access,
+                       ahb_rdata[first_tag], expected));
+      else if (!held[trial] && ahb_waits[first_tag] + 1 > PULSE_FIRST_CYCLES)
+        fail($sformatf("trial %0d (%s): first access after it took %0d fab_clk cycles, more than %0d", trial, access,
+                       ahb_waits[first_tag] + 1, PULSE_FIRST_CYCLES));
+      if (writes[trial]) begin
+        ahb_read(12'h800 + 12'(8 * PULSE_WRITE_SET), seen[31:0]);
+        ahb_read(12'h804 + 12'(8 * PULSE_WRITE_SET), seen[63:32]);
+        if (seen !== (performed ? new_word : old_word))
+          fail($sformatf("trial %0d (%s): set %h reads %h, expected the %s word (old %h, new %h)", trial, access,
+                         PULSE_WRITE_SET, seen, performed ? "new" : "old", old_word, new_word));
+        model.table_word[PULSE_WRITE_SET] = seen;
+      end
+      $display("fab pulse trial %0d: %s, %0d edges inside, low from %0.2f to %0.2f, first access in %0d cycles, %0d link transfers in the reset",
+               trial, access, edges[trial], fall[trial], rise[trial], ahb_waits[first_tag] + 1, transfers[trial]);
+    end
+    generator_on = 0;
+    if (window_transfers == 0)
+      fail("the links took no transfer while the slave was in reset in any trial");
+    wait_quiet();
+    check_registers(int'(PULSE_WRITE_SET));
     bench_case = "";
   endtask
 
