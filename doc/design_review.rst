@@ -83,7 +83,9 @@ exist yet.
      - ``+test=ahb_reset`` (fab-only and core-only pulses of two to four
        cycles during writes and reads, each followed by an access in the first
        cycle after the reset ends), ``+test=reset_traffic`` (each reset in
-       mid-traffic)
+       mid-traffic, and fab reset pulses shorter than a ``fab_clk`` period,
+       with no edge or one edge inside, during and just after table
+       accesses)
    * - DR-7
      - serious
      - One slice in a long candidate walk or with a full ring uses up its

@@ -80,6 +80,12 @@ had a miss under them, were removed (d10d7f1).
 - The slice's slew at FF (288.5 ps in r04).
 - ECO A on r04's base routes with 0 violations, and `make eco-check-slice-a`
   proves it and fails on the unchanged netlist.
+- The top bench checks the link outputs low from the fall of `core_rst_n`
+  and the slave's outputs idle from the fall of `fab_rst_n`, runs 14
+  `fab_rst_n` pulses shorter than a clock period inside `reset_traffic`, and
+  `wait_quiet` restores the settings that it clears. Each new check was seen
+  to fail on a changed copy of the RTL or bench, and `make ci` on main passes
+  bench, coverage and mutants at both levels (slice 86.7%, top 96.7%).
 
 ## Open
 
@@ -88,18 +94,18 @@ had a miss under them, were removed (d10d7f1).
   own checks and the hand-off. In r04, ECO B after A's second router call
   fell to 10 markers by its third pass and rose to 263 at its 41st, each
   rise at a change of the router's strategy (passes 17, 25, 33, 41); r03's
-  ECO B after A behaved alike. The router calls after the first now drop a
-  result that is worse than the best so far and try again with another
-  seed, which has not yet run to its end on real data. Calls cut at about
-  16 passes would keep the best results seen in r03 and r04.
+  ECO B after A behaved alike. It was stopped, and the router calls after
+  the first now stop at 16 passes and drop a result that is worse than the
+  best so far (346e9c1); r04's ECO stages were started again from ECO B
+  after A with that setting and had not ended when this was written.
 - The clock wire check's fault case (`make clock-wires-fault`) has not yet
   been seen to fail.
 - The top's static drop: the command's model joins each slice's current at
   one column (`signoff/pending`, `tool:` rows); the own solver gives 1.70%.
-- The bench: `wait_quiet` clears the response hold and stall settings that it
-  saves and never restores them; `core_reset_pulse` is unused; `resp_valid`
-  is checked low only from the second edge of a reset; no case pulses
-  `fab_rst_n` between two edges.
+- Run r04's sign-off ran the top bench as it was before its reset checks
+  were extended (d9da096), so the sign-off's gatesim check has not run with
+  the extended bench. In its fab pulse trials, the pulses just after an
+  access do not meet the request handshake, and one clock phase is used.
 - The assertion guard of seven slice modules is not merged; an insert burst
   to one slice under ECO A stalls the link for 501 cycles (Design review,
   E-2).
