@@ -112,3 +112,6 @@ Records: :doc:`p02_top_load_tree`, :doc:`r04_reset_signoff`.
   (``flow/lib/hold_calls.tcl``); top setup +31.2 ps at SS (r03 -9.7 ps).
 - The slice's slew at FF: 288.5 ps (317.8 ps at SS), with the placement
   repair's fan-out bound of 24.
+- ECO A on the new base routes with 0 violations and is proved by ``make
+  eco-check-slice-a``. ECO B after A does not route (10 markers on kept
+  clock wires), so the ECO revision is not signed off in r04.

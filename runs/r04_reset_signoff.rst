@@ -74,14 +74,39 @@ ECO revision
 ECO A routed with 0 violations (98 cells added, 7 moved, 254 signal nets
 routed again, 2 clock leaves joined). Its first router call ended at 50
 markers after 12 passes and the second reached 0 at its sixth pass, as a
-probe on p01's slice with the earlier router calls had shown. ECO B after A
-(112 cells added, 268 nets) was still routing at the time of this record:
-its first call ended at 70 markers, and its second fell to 10 by the third
-pass and then rose each time the router changed its strategy (17 at pass
-17, 151 at pass 25, 161 at pass 33, 263 at pass 41). The ECO top, the ECO
-sign-offs and the ECO revision's own checks had not run. ``make
+probe on p01's slice with the earlier router calls had shown. ``make
 eco-check-slice-a`` on this run's databases passes (6,094 functions equal)
 and fails on the unchanged netlist, as it should.
+
+ECO B after A (112 cells added, 59 removed, 268 nets with changed pins, 10
+clock leaves to join) did not route. Its first call ended at 70 markers. Its
+second, at 64 passes, fell to 10 by the third pass and rose each time the
+router changed its strategy (17 at pass 17, 151 at pass 25, 161 at pass 33,
+263 at pass 41, 287 at pass 49); the outer run was stopped at 08:24 in that
+call. With the calls after the first cut at 16 passes (346e9c1), the ECO
+part of the recipe ran again from ECO B after A: the first call again ended
+at 70, the second ended at 10, and the third started on
+the 4 signal nets in those markers. It was stopped at 08:56, since every one
+of the 10 markers lies on a clock net, whose wires the ECO stage keeps:
+
+- 4 (a short and three end-of-line) at (115.8, 11.8) um between
+  ``clknet_leaf_183_core_clk_regs`` and ``scan_enable_0_18_net``;
+- 3 shorts on M2 between three other clock nets and
+  ``scan_enable_0_7_net``, ``scan_enable_0_97_net`` and ``_00754_``;
+- 1 short on M2 between the ``slot[4].entry_clk`` leaf and
+  ``scan_enable_0_18_net``;
+- 2 shorts on M2 between the ``slot[1]`` and ``slot[7]`` ``entry_clk``
+  leaves and the new ``stored_exclude_reg`` flops of slots 0 and 7.
+
+The two new flops stand under M2 wires of kept clock leaves, and the other
+markers lie where rerouted scan enable and signal nets meet kept clock
+wires; the marker positions next to new cells' pins were not checked one by
+one. Routing the signal nets again has not cleared them in two calls. Keeping
+the new cells' pins clear of the kept clock wires in the ECO placement is
+the likely fix; it is not yet written. The ECO
+top, the ECO sign-offs, the ECO proofs of the shipped revision, its own
+checks and its hand-off did not run. ``make handoff-base`` wrote every view
+of both base levels, with the sign-off's equivalence results (pass).
 
 .. image:: r04_slice_final.png
    :width: 320

@@ -74,4 +74,4 @@ the stage did not produce the figure.
    "r03", "both", "the short core reset fix laid out again (make signoff on aa757d2, stopped in ECO B after A): base slice FAIL on slew at FF (325.8 ps against 320), base top FAIL on setup (-9.7 ps, resp_ready into the response port register); ECO A routed with 0 violations", "-", "4,836.5 and 1,717.9", "-0.010", "-0.104", "+0.001", "0", "0", ":doc:`r03_reset_rebuild`"
    "p01", "umq_slice", "probe from placement on r03: loads split 24 to a driver in the placement repair; electrical and slack checks only, both pass (slew 317.8 ps at SS)", "-", "-", "+0.006", "0", "+0.007", "-", "-", ":doc:`r03_reset_rebuild`"
    "p02", "umq_top", "probe from r03's placed top: resp_ready's load tree rebuilt, hold repair in calls; the flow's routed repair read (no sign-off check ran)", "-", "-", "+0.024", "0", "-", "-", "0 (router)", ":doc:`p02_top_load_tree`"
-   "r04", "both", "make signoff in two parts (8ba068c, then 0baf761 with all three port load trees rebuilt): base slice SIGNOFF PASS, base top SIGNOFF OPEN on the two tool drop rows (after the stale setup row went, d10d7f1); ECO A routed with 0 violations, ECO B after A still routing when recorded", "110,552 at synthesis", "4,893.1 and 1,701.1", "+0.006", "0", "+0.004", "0", "0", ":doc:`r04_reset_signoff`"
+   "r04", "both", "make signoff in two parts (8ba068c, then 0baf761 with all three port load trees rebuilt): base slice SIGNOFF PASS, base top SIGNOFF OPEN on the two tool drop rows (after the stale setup row went, d10d7f1); ECO A routed with 0 violations, ECO B after A stopped at 10 markers on kept clock wires", "110,552 at synthesis", "4,893.1 and 1,701.1", "+0.006", "0", "+0.004", "0", "0", ":doc:`r04_reset_signoff`"

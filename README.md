@@ -29,8 +29,8 @@ whose design, flow and sign-off files equal main's), is **signed off at both
 levels**: the slice is SIGNOFF PASS and the top SIGNOFF OPEN on its two
 `tool:` drop rows only, and every own check passes. The ECO revision (A then
 B) on this base is **not finished**: ECO A routed with 0 violations, and ECO
-B after A was still in the router when these figures were taken. Release 1.1
-is not made.
+B after A ends with 10 router markers on kept clock wires. Release 1.1 is not
+made.
 
 <img src="runs/r04_top_final.png" width="320" alt="umq_top routed in run r04">
 
@@ -80,6 +80,8 @@ had a miss under them, were removed (d10d7f1).
 - The slice's slew at FF (288.5 ps in r04).
 - ECO A on r04's base routes with 0 violations, and `make eco-check-slice-a`
   proves it and fails on the unchanged netlist.
+- `make handoff-base` on r04 wrote every view of both base levels, with the
+  sign-off's equivalence results (pass at both levels).
 - The top bench checks the link outputs low from the fall of `core_rst_n`
   and the slave's outputs idle from the fall of `fab_rst_n`, runs 14
   `fab_rst_n` pulses shorter than a clock period inside `reset_traffic`, and
@@ -89,15 +91,15 @@ had a miss under them, were removed (d10d7f1).
 
 ## Open
 
-- The ECO revision on r04's base: ECO B after A, the ECO top, their
-  sign-off, the ECO proofs of the shipped slice and top, the ECO revision's
-  own checks and the hand-off. In r04, ECO B after A's second router call
-  fell to 10 markers by its third pass and rose to 263 at its 41st, each
-  rise at a change of the router's strategy (passes 17, 25, 33, 41); r03's
-  ECO B after A behaved alike. It was stopped, and the router calls after
-  the first now stop at 16 passes and drop a result that is worse than the
-  best so far (346e9c1); r04's ECO stages were started again from ECO B
-  after A with that setting and had not ended when this was written.
+- The ECO revision on r04's base: ECO B after A does not route. Every one
+  of its last 10 router markers lies on a kept clock wire, two of them over
+  new flops (`stored_exclude_reg` of search queue slots 0 and 7) and the
+  rest against rerouted scan enable and signal nets (run r04). The ECO
+  placement does not yet keep new cells' pins clear of the kept clock wires.
+  The ECO top, the ECO sign-offs, the ECO proofs of the shipped revision, its
+  own checks and its hand-off have not run on this base. The router calls
+  after the first now stop at 16 passes and drop a result worse than the
+  best so far (346e9c1), since longer calls ended worse than they began.
 - The clock wire check's fault case (`make clock-wires-fault`) has not yet
   been seen to fail.
 - The top's static drop: the command's model joins each slice's current at
