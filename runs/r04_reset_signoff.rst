@@ -108,6 +108,11 @@ top, the ECO sign-offs, the ECO proofs of the shipped revision, its own
 checks and its hand-off did not run. ``make handoff-base`` wrote every view
 of both base levels, with the sign-off's equivalence results (pass).
 
+After the run, the top bench's extended reset checks were merged
+(d9da096). ``signoff run --only gatesim,bench`` for each level, from a clone
+of 970d3b4 whose build folder was this run's, passed at both levels (slice:
+bench 15 items, gatesim 24; top: bench 16, gatesim 24).
+
 .. image:: r04_slice_final.png
    :width: 320
    :alt: umq_slice routed in run r04

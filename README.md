@@ -87,7 +87,10 @@ had a miss under them, were removed (d10d7f1).
   `fab_rst_n` pulses shorter than a clock period inside `reset_traffic`, and
   `wait_quiet` restores the settings that it clears. Each new check was seen
   to fail on a changed copy of the RTL or bench, and `make ci` on main passes
-  bench, coverage and mutants at both levels (slice 86.7%, top 96.7%).
+  bench, coverage and mutants at both levels (slice 86.7%, top 96.7%). Run
+  r04's full sign-off ran the bench before these changes (d9da096); with
+  them, `signoff run --only bench,gatesim` on r04's netlists passes at both
+  levels (970d3b4).
 
 ## Open
 
@@ -104,10 +107,8 @@ had a miss under them, were removed (d10d7f1).
   been seen to fail.
 - The top's static drop: the command's model joins each slice's current at
   one column (`signoff/pending`, `tool:` rows); the own solver gives 1.70%.
-- Run r04's sign-off ran the top bench as it was before its reset checks
-  were extended (d9da096), so the sign-off's gatesim check has not run with
-  the extended bench. In its fab pulse trials, the pulses just after an
-  access do not meet the request handshake, and one clock phase is used.
+- The extended bench's fab pulse trials: the pulses just after an access do
+  not meet the request handshake, and one clock phase is used.
 - The assertion guard of seven slice modules is not merged; an insert burst
   to one slice under ECO A stalls the link for 501 cycles (Design review,
   E-2).
