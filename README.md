@@ -25,7 +25,7 @@ it, an answer to a search accepted before the pulse can still leave, and
 Main fixes that fault in the RTL (the reset registers of the spine and of
 each slice pin clear with the synchronizer) and checks it in the top bench's
 `reset_traffic` run. Its base layout, run r04 (commits 0baf761 to d10d7f1,
-whose design, flow and sign-off files equal main's), is **signed off at both
+whose RTL and base flow equal main's), is **signed off at both
 levels**: the slice is SIGNOFF PASS and the top SIGNOFF OPEN on its two
 `tool:` drop rows only, and every own check passes. The ECO revision (A then
 B) on this base is **not finished**: ECO A routed with 0 violations, and ECO
