@@ -489,6 +489,99 @@ foreach inst $created { dict set free [$inst getName] 1 }
 set held [hold_still $block $free]
 detailed_placement
 release $held
+
+# new cells off the kept clock wires
+# the clock nets keep their wires, and a new scan flop's M2 pins (D, SE, SI) under a leaf's
+# M2 wire is a short that routing the signal nets again cannot clear (run r04, ECO B after
+# A: 10 markers, all on kept clock wires, two of them over new flops). A new cell whose
+# M2 shapes come within 0.08 um of such a wire gets a placement blockage over its site
+# and is legalised again, up to four times. Wire shapes are kept in buckets of 1,080 units
+# of height.
+proc clock_m2_rects {block} {
+  set rects {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} continue
+          if {[[$via getBottomLayer] getName] ne "M2" && [[$via getTopLayer] getName] ne "M2"} continue
+        } elseif {[[$shape getTechLayer] getName] ne "M2"} {
+          continue
+        }
+        dict lappend rects [expr {[$shape yMin] / 1080}] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $rects
+}
+
+proc cell_m2_boxes {inst} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set shapes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] { lappend shapes {*}[$mpin getGeometry] }
+  }
+  set boxes {}
+  foreach shape $shapes {
+    if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne "M2"} continue
+    lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x1 y1 x2 y2
+    switch [$inst getOrient] {
+      MX { lassign [list $x1 [expr {$height - $y2}] $x2 [expr {$height - $y1}]] x1 y1 x2 y2 }
+      MY { lassign [list [expr {$width - $x2}] $y1 [expr {$width - $x1}] $y2] x1 y1 x2 y2 }
+      R180 { lassign [list [expr {$width - $x2}] [expr {$height - $y2}] [expr {$width - $x1}] [expr {$height - $y1}]] x1 y1 x2 y2 }
+    }
+    lappend boxes [list [expr {$x0 + $x1}] [expr {$y0 + $y1}] [expr {$x0 + $x2}] [expr {$y0 + $y2}]]
+  }
+  return $boxes
+}
+
+proc on_clock_wire {inst rects spacing} {
+  foreach box [cell_m2_boxes $inst] {
+    lassign $box x1 y1 x2 y2
+    for {set row [expr {($y1 - $spacing) / 1080 - 1}]} {$row <= ($y2 + $spacing) / 1080} {incr row} {
+      if {![dict exists $rects $row]} continue
+      foreach rect [dict get $rects $row] {
+        lassign $rect rx1 ry1 rx2 ry2
+        if {$rx1 < $x2 + $spacing && $rx2 > $x1 - $spacing && $ry1 < $y2 + $spacing && $ry2 > $y1 - $spacing} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set clock_rects [clock_m2_rects $block]
+set clearance [expr {round(0.08 * [$block getDbUnitsPerMicron])}]
+set blockages {}
+for {set round 1} {$round <= 4} {incr round} {
+  set moved {}
+  foreach inst $created {
+    if {[on_clock_wire $inst $clock_rects $clearance]} {
+      set box [$inst getBBox]
+      lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend moved [$inst getName]
+    }
+  }
+  utl::info FLW 938 "eco $stem: [llength $moved] new cells on kept clock wires, round $round[expr {[llength $moved] ? ": [lrange $moved 0 5]" : ""}]"
+  if {![llength $moved]} break
+  set held [hold_still $block $free]
+  detailed_placement
+  release $held
+}
+foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
 foreach inst $created {
   foreach iterm [$inst getITerms] { touch [$iterm getNet] }
 }

@@ -95,14 +95,15 @@ had a miss under them, were removed (d10d7f1).
 ## Open
 
 - The ECO revision on r04's base: ECO B after A does not route. Every one
-  of its last 10 router markers lies on a kept clock wire, two of them over
-  new flops (`stored_exclude_reg` of search queue slots 0 and 7) and the
-  rest against rerouted scan enable and signal nets (run r04). The ECO
-  placement does not yet keep new cells' pins clear of the kept clock wires.
-  The ECO top, the ECO sign-offs, the ECO proofs of the shipped revision, its
-  own checks and its hand-off have not run on this base. The router calls
-  after the first now stop at 16 passes and drop a result worse than the
-  best so far (346e9c1), since longer calls ended worse than they began.
+  of its last 10 router markers in r04 lay on a kept clock wire, two of them
+  over new flops. The ECO placement now keeps new cells' M2 shapes off the
+  kept clock wires (probe p03), which left 1 marker: a net that gained a new
+  load reaches a base flop's SI pin beside a clock wire and finds no clean
+  access when routed again. The ECO top, the ECO sign-offs, the ECO proofs
+  of the shipped revision, its own checks and its hand-off have not run on
+  this base, and ECO A has not run with the new placement. The router calls
+  after the first stop at 16 passes and drop a result worse than the best so
+  far (346e9c1), since longer calls ended worse than they began.
 - The clock wire check's fault case (`make clock-wires-fault`) has not yet
   been seen to fail.
 - The top's static drop: the command's model joins each slice's current at
