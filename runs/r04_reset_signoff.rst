@@ -101,9 +101,9 @@ of the 10 markers lies on a clock net, whose wires the ECO stage keeps:
 The two new flops stand under M2 wires of kept clock leaves, and the other
 markers lie where rerouted scan enable and signal nets meet kept clock
 wires; the marker positions next to new cells' pins were not checked one by
-one. Routing the signal nets again has not cleared them in two calls. Keeping
-the new cells' pins clear of the kept clock wires in the ECO placement is
-the likely fix; it is not yet written. The ECO
+one. Routing the signal nets again has not cleared them in two calls. Probe p03
+keeps the new cells' M2 shapes clear of the kept clock wires in the ECO
+placement, and leaves 1 marker. The ECO
 top, the ECO sign-offs, the ECO proofs of the shipped revision, its own
 checks and its hand-off did not run. ``make handoff-base`` wrote every view
 of both base levels, with the sign-off's equivalence results (pass).
