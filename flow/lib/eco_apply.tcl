@@ -490,33 +490,45 @@ set held [hold_still $block $free]
 detailed_placement
 release $held
 
+# the shapes of a wire as {layers xMin yMin xMax yMax}: a segment's layer, or a via's bottom
+# and top layers with its bounding box
+proc wire_shapes {wire} {
+  set shapes {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set layers [expr {$via eq "NULL" ? {} : [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]}]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      lappend shapes [list $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $shapes
+}
+
+set wire_bucket 1080
+
 # new cells off the kept clock wires
 # the clock nets keep their wires, and a new scan flop's M2 pins (D, SE, SI) under a leaf's
 # M2 wire is a short that routing the signal nets again cannot clear (run r04, ECO B after
 # A: 10 markers, all on kept clock wires, two of them over new flops). A new cell whose
 # M2 shapes come within 0.08 um of such a wire gets a placement blockage over its site
-# and is legalised again, up to four times. Wire shapes are kept in buckets of 1,080 units
-# of height.
+# and is legalised again, up to four times.
 proc clock_m2_rects {block} {
   set rects {}
-  set iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
-    $iterator begin [$net getWire]
-    while {[$iterator getNextPath $path]} {
-      while {[$iterator getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} continue
-          if {[[$via getBottomLayer] getName] ne "M2" && [[$via getTopLayer] getName] ne "M2"} continue
-        } elseif {[[$shape getTechLayer] getName] ne "M2"} {
-          continue
-        }
-        dict lappend rects [expr {[$shape yMin] / 1080}] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
+    foreach shape [wire_shapes [$net getWire]] {
+      lassign $shape layers x1 y1 x2 y2
+      if {"M2" ni $layers} continue
+      dict lappend rects [expr {$y1 / $::wire_bucket}] [list $x1 $y1 $x2 $y2]
     }
   }
   return $rects
@@ -550,7 +562,7 @@ proc cell_m2_boxes {inst} {
 proc on_clock_wire {inst rects spacing} {
   foreach box [cell_m2_boxes $inst] {
     lassign $box x1 y1 x2 y2
-    for {set row [expr {($y1 - $spacing) / 1080 - 1}]} {$row <= ($y2 + $spacing) / 1080} {incr row} {
+    for {set row [expr {($y1 - $spacing) / $::wire_bucket - 1}]} {$row <= ($y2 + $spacing) / $::wire_bucket} {incr row} {
       if {![dict exists $rects $row]} continue
       foreach rect [dict get $rects $row] {
         lassign $rect rx1 ry1 rx2 ry2
@@ -695,35 +707,25 @@ proc crossing_nets {block free margin} {
     }
   }
   set found {}
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [dict exists $::touched [$net getName]]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    $itr begin $wire
     set hit 0
-    while {!$hit && [$itr getNextPath $path]} {
-      while {[$itr getNextShape $shape]} {
-        set box [$shape cget -shape]
-        set x0 [$box xMin]
-        set y0 [$box yMin]
-        set x1 [$box xMax]
-        set y1 [$box yMax]
-        for {set row [expr {$y0 / $bucket}]} {$row <= $y1 / $bucket} {incr row} {
-          if {![dict exists $boxes $row]} continue
-          foreach cell [dict get $boxes $row] {
-            lassign $cell a b c d
-            if {$x0 < $c && $x1 > $a && $y0 < $d && $y1 > $b} {
-              set hit 1
-              break
-            }
+    foreach shape [wire_shapes $wire] {
+      lassign $shape layers x0 y0 x1 y1
+      for {set row [expr {$y0 / $bucket}]} {$row <= $y1 / $bucket} {incr row} {
+        if {![dict exists $boxes $row]} continue
+        foreach cell [dict get $boxes $row] {
+          lassign $cell a b c d
+          if {$x0 < $c && $x1 > $a && $y0 < $d && $y1 > $b} {
+            set hit 1
+            break
           }
-          if {$hit} break
         }
         if {$hit} break
       }
+      if {$hit} break
     }
     if {$hit} { lappend found $net }
   }
