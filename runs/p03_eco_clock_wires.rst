@@ -36,3 +36,7 @@ a new load (``eco_ab_49646``, an ``XNOR2x2``) and reaches the base flop
 beside that clock wire; routed again as a whole, the net finds no clean
 access to that pin. Keeping the base's wire to such a pin, or moving the
 new load, are the next candidates. ECO A was not run again with the change.
+
+.. image:: p03_eco_slice.png
+   :width: 480
+   :alt: umq_slice after ECO B after A's third router call in probe p03
