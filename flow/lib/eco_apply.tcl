@@ -518,9 +518,12 @@ set wire_bucket 1080
 # new cells off the kept clock wires
 # the clock nets keep their wires, and a new scan flop's M2 pins (D, SE, SI) under a leaf's
 # M2 wire is a short that routing the signal nets again cannot clear (run r04, ECO B after
-# A: 10 markers, all on kept clock wires, two of them over new flops). A new cell whose
-# M2 shapes come within 0.08 um of such a wire gets a placement blockage over its site
-# and is legalised again, up to four times.
+# A: 10 markers, all on kept clock wires, two of them over new flops). A new cell's M1 pin
+# under such a wire gets its access via there (probe p04: a new XNOR2's input pin under a
+# leaf wire, the same short through three calls, also with the 33 signal nets around it
+# routed again). A new cell whose M2 shapes come within 0.08 um of a clock M2 wire, or
+# whose M1 signal pins lie under one, gets a placement blockage over its site and is
+# legalised again, up to four times.
 proc clock_m2_rects {block} {
   set rects {}
   foreach net [$block getNets] {
@@ -534,20 +537,23 @@ proc clock_m2_rects {block} {
   return $rects
 }
 
-proc cell_m2_boxes {inst} {
+# a cell's shapes on LAYER as {xMin yMin xMax yMax} in the block, signal pins only or with
+# the pins' other shapes and the obstructions
+proc cell_boxes {inst layer signal_only} {
   set master [$inst getMaster]
   set width [$master getWidth]
   set height [$master getHeight]
   set box [$inst getBBox]
   set x0 [$box xMin]
   set y0 [$box yMin]
-  set shapes [$master getObstructions]
+  set shapes [expr {$signal_only ? {} : [$master getObstructions]}]
   foreach mterm [$master getMTerms] {
+    if {$signal_only && [$mterm getSigType] in {POWER GROUND}} continue
     foreach mpin [$mterm getMPins] { lappend shapes {*}[$mpin getGeometry] }
   }
   set boxes {}
   foreach shape $shapes {
-    if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne "M2"} continue
+    if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne $layer} continue
     lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x1 y1 x2 y2
     switch [$inst getOrient] {
       MX { lassign [list $x1 [expr {$height - $y2}] $x2 [expr {$height - $y1}]] x1 y1 x2 y2 }
@@ -559,18 +565,26 @@ proc cell_m2_boxes {inst} {
   return $boxes
 }
 
-proc on_clock_wire {inst rects spacing} {
-  foreach box [cell_m2_boxes $inst] {
-    lassign $box x1 y1 x2 y2
-    for {set row [expr {($y1 - $spacing) / $::wire_bucket - 1}]} {$row <= ($y2 + $spacing) / $::wire_bucket} {incr row} {
-      if {![dict exists $rects $row]} continue
-      foreach rect [dict get $rects $row] {
-        lassign $rect rx1 ry1 rx2 ry2
-        if {$rx1 < $x2 + $spacing && $rx2 > $x1 - $spacing && $ry1 < $y2 + $spacing && $ry2 > $y1 - $spacing} {
-          return 1
-        }
+proc near_rect {box rects spacing} {
+  lassign $box x1 y1 x2 y2
+  for {set row [expr {($y1 - $spacing) / $::wire_bucket - 1}]} {$row <= ($y2 + $spacing) / $::wire_bucket} {incr row} {
+    if {![dict exists $rects $row]} continue
+    foreach rect [dict get $rects $row] {
+      lassign $rect rx1 ry1 rx2 ry2
+      if {$rx1 < $x2 + $spacing && $rx2 > $x1 - $spacing && $ry1 < $y2 + $spacing && $ry2 > $y1 - $spacing} {
+        return 1
       }
     }
+  }
+  return 0
+}
+
+proc on_clock_wire {inst rects spacing} {
+  foreach box [cell_boxes $inst M2 0] {
+    if {[near_rect $box $rects $spacing]} { return 1 }
+  }
+  foreach box [cell_boxes $inst M1 1] {
+    if {[near_rect $box $rects 0]} { return 1 }
   }
   return 0
 }
@@ -848,48 +862,19 @@ proc route_nets {label in out nets passes} {
   return $nets
 }
 
-# the nets of each of the router's markers, one sorted list of net names a marker
-proc marker_sources {report} {
-  set stream [open $report]
-  set text [read $stream]
-  close $stream
-  set markers {}
-  foreach {all sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
-    # split by hand, since a list would take the backslashes out of escaped names
-    set names {}
-    foreach source [regexp -all -inline {\S+} $sources] {
-      if {[string match net:* $source]} { lappend names [string range $source 4 end] }
-    }
-    lappend markers [lsort -unique $names]
-  }
-  return $markers
-}
-
 # the signal nets in the router's markers
 proc marker_nets {report} {
   set block [ord::get_db_block]
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
   set found {}
-  foreach names [marker_sources $report] {
-    foreach name $names {
-      set net [$block findNet $name]
+  foreach {all sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+    # split by hand, since a list would take the backslashes out of escaped names
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![string match net:* $source]} continue
+      set net [$block findNet [string range $source 4 end]]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      dict set found [$net getName] 1
-    }
-  }
-  return [dict keys $found]
-}
-
-# the clock leaves (clock nets without a routing rule) in the markers of REPORT that the
-# report of the best database before it, EARLIER, has too: markers that one further call,
-# which routed their signal nets again, left where they were
-proc lasting_clock_leaves {report earlier} {
-  set block [ord::get_db_block]
-  set found {}
-  foreach names [marker_sources $report] {
-    if {[lsearch -exact $earlier $names] < 0} continue
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
       dict set found [$net getName] 1
     }
   }
@@ -919,12 +904,7 @@ utl::info FLW 999 "eco $stem: [llength $nets] signal nets with changed pins to r
 # ECO_ROUTE_ROUNDS further calls. The router's later passes can undo what its early ones
 # reached (run r03, ECO B after A: the second call had 5 markers at its fifth pass and 159
 # at its 41st), so a call that ends with more markers than the best database so far is
-# dropped, and the next one starts again from that database with another router seed.
-# Clock nets keep their wires, but a marker between a clock leaf and a signal net that is
-# still there after a call that routed the signal net again takes the leaf's wires off too,
-# and the leaf is routed again whole, its new flops with it (probe p04, ECO B after A: one
-# short on M2 between a rerouted scan link at a base flop's SI pin and a kept leaf wire
-# stayed through two calls)
+# dropped, and the next one starts again from that database with another router seed
 set database 6_eco_placed.odb
 set report ""
 set routed {}
@@ -932,34 +912,23 @@ if {[llength $nets]} {
   foreach name [route_nets signal $database 6_eco_signal.odb $nets 12] { dict set routed $name 1 }
   set report $::env(REPORTS_DIR)/eco_route_drc_signal.rpt
   set best [list 6_eco_signal.odb $report [report_violations $report]]
-  set earlier {}
   set seed ""
   for {set round 2} {$round <= $::env(ECO_ROUTE_ROUNDS) + 1 && [lindex $best 2] > 0} {incr round} {
     lassign $best database report count
     set nets [marker_nets $report]
-    set leaves [lasting_clock_leaves $report $earlier]
-    if {[llength $leaves]} {
-      utl::info FLW 939 "eco $stem: [llength $leaves] clock leaves in markers that lasted through a call routed again whole: $leaves"
-      lappend nets {*}$leaves
-    }
     if {![llength $nets]} break
     set kept 0
     foreach name $nets {
       if {![dict exists $routed $name]} { incr kept }
     }
-    utl::info FLW 958 "eco $stem: [llength $nets] nets in the router's $count markers of $database routed again, $kept of them kept until now[expr {$seed eq "" ? "" : ", router seed $seed"}]"
+    utl::info FLW 958 "eco $stem: [llength $nets] signal nets in the router's $count markers of $database routed again, $kept of them kept until now[expr {$seed eq "" ? "" : ", router seed $seed"}]"
     if {$seed ne ""} { set ::env(OR_SEED) $seed }
     set names [route_nets signal_$round $database 6_eco_signal_$round.odb $nets $::env(ECO_ROUTE_ITERATIONS)]
     unset -nocomplain ::env(OR_SEED)
     set new_report $::env(REPORTS_DIR)/eco_route_drc_signal_$round.rpt
     set new_count [report_violations $new_report]
     if {$new_count <= $count} {
-      foreach name $names {
-        dict set routed $name 1
-        # a leaf routed whole already reaches its new flops
-        dict unset ::stitches $name
-      }
-      set earlier [marker_sources $report]
+      foreach name $names { dict set routed $name 1 }
       set best [list 6_eco_signal_$round.odb $new_report $new_count]
       set seed ""
     } else {
@@ -983,7 +952,7 @@ if {[dict size $::stitches]} {
 
 set violations [expr {$report eq "" ? 0 : [report_violations $report]}]
 utl::info FLW 990 "eco $stem: $violations routing violations"
-utl::info FLW 954 "eco $stem: [dict size $routed] nets routed again, [dict size $::stitches] clock leaves joined"
+utl::info FLW 954 "eco $stem: [dict size $routed] signal nets routed again, [dict size $::stitches] clock leaves joined"
 set ::env(ECO_ROUTE_VIOLATIONS) $violations
 lassign [route_session finish finish $database 5_route.odb {} 0] failed log
 catch {exec grep -E {FLW-09(9[1-4])|^tns|VIOLATED} $log} lines
