@@ -32,7 +32,7 @@ The ECO placement guard (``flow/lib/eco_apply.tcl``) kept only new cells' M2
 shapes off clock M2 wires; ASAP7's logic cells have M1 pins only. It now also
 moves a new cell whose M1 signal pins lie under a clock M2 wire. On p03's
 database the guard finds 16 new cells so placed, ``eco_ab_49646`` among
-them; on the base slice 10,450 cells have such a pin, so the base router
+them; on the base slice the same test holds for 10,450 cells, so the base router
 shares these tracks freely and only the ECO, with the clock wires held, cannot.
 The ECO chain with the wider guard runs in run r05.
 
