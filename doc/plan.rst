@@ -805,7 +805,11 @@ bitmap write data, which would otherwise stay behind its new search grant.
 
 The stage places each new cell at the mean of its placed neighbours and
 legalizes the new cells alone, with every other cell locked; new flops join the
-nearest leaf of their clock and the nearest scan chain. On placement estimates
+nearest leaf of their clock and the nearest scan chain. A new cell whose M2
+shapes come within 0.08 um of a clock net's M2 wire, or whose M1 signal pins
+lie under one, is legalized again with its site blocked, up to four times,
+because the router cannot reach such a pin once the clock wires are held (runs
+r04, p03 and p04). On placement estimates
 it repairs setup by sizing and threshold voltage swaps only, and hold within
 0.2% of the cells when a path through a changed net misses it. A resize of a
 clock tree cell or of a base flop is undone, so that no clock pin moves. It
@@ -818,7 +822,9 @@ does not move it. Each router call runs in an OpenROAD session of its own
 (``flow/lib/eco_route.tcl``), with the clock tree's double-spacing rule taken
 off for the call and the ruled wires put back unchanged after it. The first
 call is cut at 12 passes; the signal nets in its remaining markers, kept ones
-included, then lose their wires and are routed again, at most twice. A clock
+included, then lose their wires and are routed again in up to four calls of 16
+passes, and a call that ends with more markers than the best database so far
+is dropped and tried again with another router seed. A clock
 leaf that takes a new flop keeps its wires: the flop's clock pin is routed to
 the nearest base sink of the leaf, and the new wires are appended to the
 leaf's. Run e06 gives the causes that this order answers. The routed database
