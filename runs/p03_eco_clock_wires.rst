@@ -36,6 +36,8 @@ a new load (``eco_ab_49646``, an ``XNOR2x2``) and reaches the base flop
 beside that clock wire; routed again as a whole, the net finds no clean
 access to that pin. Keeping the base's wire to such a pin, or moving the
 new load, are the next candidates. ECO A was not run again with the change.
+Probe p04 then found the via at the marker to be the new cell's own input
+pin under the clock wire, not the flop's SI pin.
 
 .. image:: p03_eco_slice.png
    :width: 480
