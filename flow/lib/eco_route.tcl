@@ -84,8 +84,12 @@ foreach net [$block getNets] {
 }
 
 # clock nets keep their wires. A new flop's clock pin is routed, as a net of its own, to the
-# nearest sink of its leaf that the base has, while the leaf's pins and wires are out of the
-# router's view; the new wires then join the leaf's
+# nearest sink of its leaf that the base has, and the new wires then join the leaf's. The
+# leaf keeps its wires in the router's view, so that the new wires keep their spacing to
+# them and to every other leaf (run r05: with the leaves' wires out of view, ten stitches
+# crossed other leaves' wires and their own, 22 routing and 1 short at sign-off). The
+# sink's pin, which the leaf's wire reaches, is the one shape that both share: the router
+# reports it as a short, which the stage does not count
 set held {}
 if {$mode eq "stitch"} {
   set count 0
@@ -106,15 +110,14 @@ if {$mode eq "stitch"} {
       }
     }
     if {$sink eq ""} { utl::error FLW 963 "clock leaf [$leaf getName] has no sink to join" }
-    set pins [$leaf getITerms]
-    foreach iterm $pins { $iterm disconnect }
-    set wire [$leaf getWire]
-    $wire detach
     set stitch [odb::dbNet_create $block $::env(ECO_NAME)_stitch_[incr count]]
     $stitch setSigType CLOCK
-    $sink connect $stitch
-    foreach flop $flops { [$flop findITerm CLK] connect $stitch }
-    lappend held [list $leaf $wire $pins $stitch]
+    set pins [list $sink {*}[lmap flop $flops { $flop findITerm CLK }]]
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $stitch
+    }
+    lappend held [list $leaf $pins $stitch]
     utl::info FLW 961 "clock leaf [$leaf getName]: $flop_names joined at [[$sink getInst] getName]"
   }
 } else {
@@ -160,13 +163,14 @@ if {[info exists ::env(OR_SEED)]} { lappend arguments -or_seed $::env(OR_SEED) }
 detailed_route {*}$arguments
 
 foreach entry $held {
-  lassign $entry leaf wire pins stitch
+  lassign $entry leaf pins stitch
   set added [$stitch getWire]
   if {$added eq "NULL"} { utl::error FLW 963 "[$stitch getName] has no wires" }
-  foreach iterm [$stitch getITerms] { $iterm disconnect }
-  foreach iterm $pins { $iterm connect $leaf }
-  $wire attach $leaf
-  $wire append $added
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  [$leaf getWire] append $added
   odb::dbNet_destroy $stitch
 }
 foreach entry $rules {
