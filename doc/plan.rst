@@ -826,8 +826,8 @@ included, then lose their wires and are routed again in up to four calls of 16
 passes, and a call that ends with more markers than the best database so far
 is dropped and tried again with another router seed. A clock
 leaf that takes a new flop keeps its wires: the flop's clock pin is routed to
-the nearest base sink of the leaf, and the new wires are appended to the
-leaf's. Run e06 gives the causes that this order answers. The routed database
+the nearest base sink of the leaf, as a net of its own and with every leaf's
+wires in the router's view, and the new wires are appended to the leaf's. Run e06 gives the causes that this order answers. The routed database
 then goes through the base flow's routed repair (threshold voltage swaps made
 in the routed DEF) and final stage. ``make eco-check-*`` proves the stage's
 netlist equal to the patched resynthesis, and shows that the unchanged base
