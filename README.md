@@ -94,16 +94,14 @@ had a miss under them, were removed (d10d7f1).
 
 ## Open
 
-- The ECO revision on r04's base: ECO B after A does not route. Every one
-  of its last 10 router markers in r04 lay on a kept clock wire, two of them
-  over new flops. The ECO placement now keeps new cells' M2 shapes off the
-  kept clock wires (probe p03), which left 1 marker: a net that gained a new
-  load reaches a base flop's SI pin beside a clock wire and finds no clean
-  access when routed again. The ECO top, the ECO sign-offs, the ECO proofs
-  of the shipped revision, its own checks and its hand-off have not run on
-  this base, and ECO A has not run with the new placement. The router calls
-  after the first stop at 16 passes and drop a result worse than the best so
-  far (346e9c1), since longer calls ended worse than they began.
+- The ECO revision on r04's base (run r05): with the ECO placement guard of
+  probe p04, ECO A and ECO B after A both route with 0 router violations,
+  but the first sign-off of the ECO slice failed routing, DRC, LVS and
+  parasitics on the ten clock leaves that ECO B joins, whose new wires were
+  routed with the leaves' own wires out of the router's view. The stitch
+  call now keeps them in view (4dba785); the ECO chain runs again with it.
+  The ECO top, its sign-off, the ECO proofs, own checks and hand-off of the
+  shipped revision are still to run.
 - The clock wire check's fault case (`make clock-wires-fault`) has not yet
   been seen to fail.
 - The top's static drop: the command's model joins each slice's current at
