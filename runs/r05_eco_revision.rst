@@ -51,3 +51,22 @@ markers on M1 of a leaf alone, at the pin that the leaf gets back afterwards.
 The stage does not count those two kinds; a changed copy of the report with
 one stitch against another leaf and one leaf-alone short counted 2.
 Part 1 was stopped at 13:22 in the ECO top's sign-off.
+
+Part 2 (4dba785): the stitch call with the leaves in view
+----------------------------------------------------------
+
+Started 13:23 UTC. Up to the stitch call both stages repeat part 1 exactly
+(same guard rounds, same markers in every router call). The stitch calls
+ended with only the markers that the stage does not count:
+
+=====================================  =============  =================
+Figure                                 ECO A          ECO B after A
+=====================================  =============  =================
+Stitch call markers, not counted       6              27
+Routing violations counted             0              0
+Flow's reading after routing,          -53.0 / -11.6  -1.1 / -11.3
+before the routed repair (setup /
+hold, ps)
+=====================================  =============  =================
+
+The ECO slice was routed at 15:37.
