@@ -70,3 +70,19 @@ hold, ps)
 =====================================  =============  =================
 
 The ECO slice was routed at 15:37.
+
+The ECO slice's sign-off (``signoff/umq_slice_eco.toml``, four threads):
+
+==========================  =============================================
+Configuration or check      Result
+==========================  =============================================
+umq_slice_eco               SIGNOFF PASS, 28 passed. Setup +5.3 ps at SS,
+                            hold +4.3 ps at FF, worst slew 317.0 ps at SS
+                            and 287.8 ps at FF, drop 0.76%, lines and
+                            branches 100%, mutants 86.7% (control 100%),
+                            214 ECO cells (goal 600), 610 nets routed
+                            again (goal 786)
+``make eco-check-slice-ab`` pass: 6,104 next-state, macro and output
+                            functions equal; the unchanged ECO A netlist
+                            fails, as it should
+==========================  =============================================

@@ -94,14 +94,11 @@ had a miss under them, were removed (d10d7f1).
 
 ## Open
 
-- The ECO revision on r04's base (run r05): with the ECO placement guard of
-  probe p04, ECO A and ECO B after A both route with 0 router violations,
-  but the first sign-off of the ECO slice failed routing, DRC, LVS and
-  parasitics on the ten clock leaves that ECO B joins, whose new wires were
-  routed with the leaves' own wires out of the router's view. The stitch
-  call now keeps them in view (4dba785); the ECO chain runs again with it.
-  The ECO top, its sign-off, the ECO proofs, own checks and hand-off of the
-  shipped revision are still to run.
+- The ECO revision on r04's base (run r05): ECO A and ECO B after A route
+  with 0 router violations, and the ECO slice is SIGNOFF PASS (setup +5.3
+  ps, hold +4.3 ps; `make eco-check-slice-ab` passes and fails on the
+  unchanged netlist). The ECO top, its sign-off, the top's ECO proof, the
+  revision's own checks and its hand-off are still running.
 - The clock wire check's fault case (`make clock-wires-fault`) has not yet
   been seen to fail.
 - The top's static drop: the command's model joins each slice's current at
