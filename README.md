@@ -28,9 +28,9 @@ each slice pin clear with the synchronizer) and checks it in the top bench's
 whose RTL and base flow equal main's), is **signed off at both
 levels**: the slice is SIGNOFF PASS and the top SIGNOFF OPEN on its two
 `tool:` drop rows only, and every own check passes. The ECO revision (A then
-B) on this base is **not finished**: ECO A routed with 0 violations, and ECO
-B after A ends with 10 router markers on kept clock wires. Release 1.1 is not
-made.
+B) on this base, run r05 (4dba785), has its slice **signed off** (SIGNOFF
+PASS); its top, the top's sign-off and the revision's own checks are still
+running, and release 1.1 is not made.
 
 <img src="runs/r04_top_final.png" width="320" alt="umq_top routed in run r04">
 
