@@ -115,3 +115,21 @@ Records: :doc:`p02_top_load_tree`, :doc:`r04_reset_signoff`.
 - ECO A on the new base routes with 0 violations and is proved by ``make
   eco-check-slice-a``. ECO B after A does not route (10 markers on kept
   clock wires), so the ECO revision is not signed off in r04.
+
+Run r05
+-------
+
+Records: :doc:`p04_eco_pin_access`, :doc:`r05_eco_revision`.
+
+- The last ECO B marker of probe p03 was a new cell's M1 input pin under a
+  kept clock wire; the ECO placement guard now also moves such cells
+  (probe p04), and ECO B after A routes with 0 router violations.
+- The stitch call that joins new flops to their clock leaves keeps every
+  leaf's wires in the router's view; with them out of view, ten stitches met
+  other leaves and their own vias and the ECO slice failed routing, DRC, LVS
+  and parasitics at sign-off (r05, part 1).
+- The ECO revision on r04's base is signed off at both levels: the ECO slice
+  is SIGNOFF PASS and the ECO top SIGNOFF OPEN on its two ``tool:`` drop rows
+  only, and every ECO proof and own check passes. Release 1.1 is made from
+  runs r04 and r05.
+- ``make clock-wires-fault`` is seen to fail on its faulty copy.

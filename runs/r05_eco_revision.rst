@@ -86,3 +86,51 @@ umq_slice_eco               SIGNOFF PASS, 28 passed. Setup +5.3 ps at SS,
                             functions equal; the unchanged ECO A netlist
                             fails, as it should
 ==========================  =============================================
+
+The ECO top (ECO B, 25 cells added, 14 removed, 83 signal nets routed
+again, 2 leaves joined, 5 stitch markers not counted) was routed at 16:10,
+and the part ended at 16:53 with status 0.
+
+Results, ECO revision
+---------------------
+
+==========================  =============================================
+Configuration or check      Result
+==========================  =============================================
+umq_top_eco                 SIGNOFF OPEN, 28 passed, open on the two
+                            ``tool:`` drop rows only (VDD 3.24%, VSS
+                            3.52%). Setup +32.8 ps at SS, hold +4.3 ps at
+                            FF, lines 99.3%, branches 99.3%, mutants
+                            96.7% (control 100%), 25 ECO cells (goal
+                            100), 99 nets routed again (goal 210), cells
+                            at all levels 111,894
+``make eco-check-top-b``    pass: 2,951 functions equal; the unchanged
+                            base netlist fails, as it should
+``make eco-own-checks``     pass: reset check, floorplan checks, scan
+                            flush (4 slice chains, 7 top chains, 0
+                            errors), Vt mix (7.0% and 10.5% SLVT), clock
+                            wires (every base clock wire kept; 12 slice
+                            and 2 top clock nets with added wires), clock
+                            levels (core_clk skew 33.0 ps at SS, 30.8 ps
+                            at FF), flat timing (setup +10.1 ps, hold
+                            +4.3 ps), own drop VDD 1.70%, VSS 1.67%
+``make clock-wires-fault``  the copy of the ECO top with one leaf routed
+                            again fails (10.125 um of wire and 24 vias of
+                            the base gone), as it should; first seen here
+``make handoff-eco``        every view of both ECO levels written, with
+                            the sign-off's equivalence results (pass)
+==========================  =============================================
+
+The top's drop rows were tried again on r04's base top in this session,
+at signoff 1.6d (``signoff run --only ir``): 3.2434% and 3.5241%, the same
+figures. Not run: a full ``make signoff`` from an empty build folder at one
+commit; the release's base results are r04's and its ECO results r05's, in
+one build folder.
+
+.. image:: r05_slice_eco.png
+   :width: 480
+   :alt: umq_slice of the ECO revision in run r05, ECO cells marked
+
+.. image:: r05_top_eco.png
+   :width: 480
+   :alt: umq_top of the ECO revision in run r05, ECO cells marked
