@@ -5,8 +5,8 @@ The block is handed over as one hard macro, ``umq_top``, with its four
 ``umq_slice`` instances already placed and routed inside it. ``make handoff``
 writes the views of each level into ``build/handoff/REVISION/LEVEL/``, where
 REVISION is ``base`` for the first stepping and ``eco`` for the second (ECO A,
-then ECO B). Release 1.0 (commit 26d17f6, whose build inputs are e01e504's)
-wrote both from one ``make signoff`` in an empty build folder (run r02). The slice's views are included
+then ECO B). Release 1.1 (tag ``v1.1``) wrote the base views from run r04
+and the ECO views from run r05, in one build folder. The slice's views are included
 for flat analysis and debug only; a chip instantiates ``umq_top`` alone.
 
 Instantiation
@@ -102,17 +102,17 @@ from x = 16.0 um, alternating VDD and VSS, and rows at y = 34, 84, 134, 184 and
 bump of the right rail on each of these sites.
 
 The static drop budget is 3% of the supply, 1% inside a slice and 2% at the
-top. Figures of the base revision's run r02 (release 1.0; equal to run c07's),
-at the workload's activity:
+top. Figures of the base revision's run r04 (release 1.1), at the workload's
+activity:
 
 =========================================================  ====================
 Figure                                                      Value
 =========================================================  ====================
-Power at the workload, whole block                          217.0 mW
-Power of one slice                                          49.9 mW
-Drop inside a slice (sign-off)                              VDD 0.52%, VSS 0.62%
-Drop at the top, project's solver, slices' pin currents     VDD 1.65%, VSS 1.61%
-Drop at the top, sign-off command                           VDD 3.07%, VSS 3.33%
+Power at the workload, whole block                          228.3 mW
+Power of one slice                                          52.7 mW
+Drop inside a slice (sign-off)                              VDD 0.58%, VSS 0.76%
+Drop at the top, project's solver, slices' pin currents     VDD 1.70%, VSS 1.67%
+Drop at the top, sign-off command                           VDD 3.24%, VSS 3.52%
 =========================================================  ====================
 
 The sign-off command joins each slice's whole current at the centre column of
@@ -181,30 +181,30 @@ slices are signed off in each slice's own run and in the project's flat timing.
 Misses and estimates
 --------------------
 
-In release 1.0 (run r02) the slice of each revision is signed off (SIGNOFF
-PASS), and each revision's top is open only on the sign-off command's static
-drop, which the project lists as a fault of the command. Earlier misses (runs
-c03 to c06, e04) were closed by runs c07 and e05, and r02 repeated both from
-an empty build folder. What is open or estimated:
+In release 1.1 the slice of each revision is signed off (SIGNOFF PASS), and
+each revision's top is open only on the sign-off command's static drop, which
+the project lists as a fault of the command. The base comes from run r04 and
+the ECO revision from run r05, in one build folder; a full ``make signoff``
+from an empty build folder has not run at one commit of this release. What is
+open or estimated:
 
 ====================================  ============================================
-Miss or estimate                      Figure (run r02 unless named)
+Miss or estimate                      Figure (run r04 unless named)
 ====================================  ============================================
-Slice hold at FF                      +1.3 ps on the pool SRAM write data: met,
-                                      with a thin margin
-Top static drop, sign-off command     VDD 3.07%, VSS 3.33% against 2%, open as a
+Hold at FF                            slice +7.1 ps, top +4.5 ps, flat +4.5 ps:
+                                      met
+Top static drop, sign-off command     VDD 3.24%, VSS 3.52% against 2%, open as a
                                       fault of the command; the project's own
                                       solver with each slice's pin currents gives
-                                      VDD 1.65%, VSS 1.61%
+                                      VDD 1.70%, VSS 1.67%
 Paths through an SRAM                 estimates: the SRAM views are typical only,
                                       with a 10% derate
 Power                                 estimate: zero-delay activity, no glitch
                                       power, SRAM power from their Liberty
-ECO revision                          the slice is SIGNOFF PASS (hold +1.3 ps
-                                      at FF after 11 RVT swaps in its routed
-                                      repair) and the top is open on the drop
-                                      rows above only (VDD 3.07%, VSS 3.33%;
-                                      own solver 1.65%, 1.60%; run r02)
+ECO revision                          the slice is SIGNOFF PASS (setup +5.3
+                                      ps, hold +4.3 ps) and the top is open on
+                                      the drop rows above only (VDD 3.24%, VSS
+                                      3.52%; own solver 1.70%, 1.67%; run r05)
 ECO A latency and burst stall         13 cycles of first-candidate latency (the
                                       goal's bound); an insert burst to one
                                       slice stalls the link 501 cycles, see
