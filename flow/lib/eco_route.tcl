@@ -87,9 +87,9 @@ foreach net [$block getNets] {
 # nearest sink of its leaf that the base has, and the new wires then join the leaf's. The
 # leaf keeps its wires in the router's view, so that the new wires keep their spacing to
 # them and to every other leaf (run r05: with the leaves' wires out of view, ten stitches
-# crossed other leaves' wires and their own, 22 routing and 1 short at sign-off). The
-# sink's pin, which the leaf's wire reaches, is the one shape that both share: the router
-# reports it as a short, which the stage does not count
+# met other leaves' wires and their own, and sign-off found 24 routing markers, a short and
+# an open). The sink's pin, which the leaf's wire reaches, is the one shape that both
+# share: the router marks it, and the stage does not count those markers
 set held {}
 if {$mode eq "stitch"} {
   set count 0
