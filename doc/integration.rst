@@ -129,17 +129,21 @@ its ``fab_clk`` flops. No chain crosses a clock domain, and synchronizer flops
 are left out of the chains. The scan flops shift through an inverting output,
 so a chain with an odd number of flops delivers its input inverted.
 
-=======  ============  ======  ==============
-Chain    Clock         Flops   Output
-=======  ============  ======  ==============
-0 to 2   ``core_clk``  4,532   not inverted
-3        ``core_clk``  4,536   not inverted
-4, 5     ``core_clk``  779     inverted
-6        ``fab_clk``   84      not inverted
-=======  ============  ======  ==============
+=======  ============  ============  ============  ==============
+Chain    Clock         Flops, base   Flops, ECO    Output
+=======  ============  ============  ============  ==============
+0        ``core_clk``  4,532         4,536         not inverted
+1        ``core_clk``  4,532         4,536         not inverted
+2        ``core_clk``  4,532         4,564         not inverted
+3        ``core_clk``  4,532         4,540         not inverted
+4        ``core_clk``  777           779           inverted
+5        ``core_clk``  777           777           inverted
+6        ``fab_clk``   84            84            not inverted
+=======  ============  ============  ============  ==============
 
-The lengths are those of run c03, traced by ``make scan-flush-top``, which
-shifts a pattern through every chain of the routed netlists.
+The lengths are those of runs r04 (base) and r05 (ECO revision), traced by
+``make scan-flush-top``, which shifts a pattern through every chain of the
+routed netlists. The ECO's new flops join the nearest chain.
 
 Shift mode holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at
 100 MHz. ``test_mode`` also selects the reset pins around their
