@@ -22,14 +22,14 @@ could still leave, and `MATCH_COUNT` or `MISS_COUNT` could read 1. The reset
 registers of the spine and of each slice pin now clear with the synchronizer,
 and the top bench's `reset_traffic` run checks such pulses.
 
-Both revisions of release 1.1 are **signed off at both levels**: the base
-slice and the ECO slice are SIGNOFF PASS, and the base top and the ECO top
-are SIGNOFF OPEN on their two `tool:` drop rows only (`signoff/pending`),
-with every own check passing. The base results come from run r04 (commits
-0baf761 to d10d7f1, whose RTL and base flow equal the tag's) and the ECO
-results from run r05 (4dba785, whose flow equals the tag's), in one build
-folder; a full `make signoff` from an empty build folder has not run at one
-commit of this release.
+Release 1.1 is **not signed off**: the base and ECO slices are SIGNOFF
+PASS, and the base and ECO tops are SIGNOFF OPEN on their two `tool:` drop
+rows only (`signoff/pending`, listed as a fault of the command), with every
+own check passing. The base results come from run r04 (commits 0baf761 to
+d10d7f1, whose RTL and base flow equal the tag's) and the ECO results from
+run r05 (4dba785, whose flow equals the tag's), in one build folder; a full
+`make signoff` from an empty build folder has not run at one commit of this
+release.
 
 <img src="runs/r05_top_eco.png" width="320" alt="umq_top of the ECO revision routed in run r05">
 
@@ -70,7 +70,8 @@ had a miss under them, were removed (d10d7f1).
 - A `core_rst_n` pulse of any width resets the whole core domain (RTL at
   aa757d2; bench `reset_traffic` with ten short pulses fails before the fix
   and passes after it, on the base and on ECO A then B, in a -O0 Verilator
-  build). Both revisions with it are signed off (runs r04 and r05).
+  build). Both revisions with it are laid out and went through sign-off
+  in runs r04 and r05.
 - The top's setup from the link handshake inputs: the load trees behind
   `ins_valid`, `srch_valid` and `resp_ready` are built again one buffer deep
   after the clock tree, and hold repair runs in calls while it improves
