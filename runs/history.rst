@@ -101,10 +101,10 @@ Run r04
 
 Records: :doc:`p02_top_load_tree`, :doc:`r04_reset_signoff`.
 
-- The base with the short core reset fix is signed off at both levels: the
-  slice is SIGNOFF PASS and the top SIGNOFF OPEN on its two ``tool:`` drop
-  rows only, and every own check passes (flat timing +10.1 ps setup, +4.5 ps
-  hold).
+- The base with the short core reset fix went through sign-off at both
+  levels, and is not signed off: the slice is SIGNOFF PASS and the top
+  SIGNOFF OPEN on its two ``tool:`` drop rows only, and every own check
+  passes (flat timing +10.1 ps setup, +4.5 ps hold).
 - The top's setup from the link handshake inputs: after the clock tree, the
   load trees behind ``ins_valid``, ``srch_valid`` and ``resp_ready`` are
   taken apart and built again one buffer deep (``flow/umq_top/ports.tcl``),
@@ -128,8 +128,9 @@ Records: :doc:`p04_eco_pin_access`, :doc:`r05_eco_revision`.
   leaf's wires in the router's view; with them out of view, ten stitches met
   other leaves and their own vias and the ECO slice failed routing, DRC, LVS
   and parasitics at sign-off (r05, part 1).
-- The ECO revision on r04's base is signed off at both levels: the ECO slice
-  is SIGNOFF PASS and the ECO top SIGNOFF OPEN on its two ``tool:`` drop rows
-  only, and every ECO proof and own check passes. Release 1.1 is made from
+- The ECO revision on r04's base went through sign-off at both levels, and
+  is not signed off: the ECO slice is SIGNOFF PASS and the ECO top SIGNOFF
+  OPEN on its two ``tool:`` drop rows only, and every ECO proof and own check
+  passes. Release 1.1 is made from
   runs r04 and r05.
 - ``make clock-wires-fault`` is seen to fail on its faulty copy.

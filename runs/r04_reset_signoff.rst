@@ -1,5 +1,5 @@
-Run r04: the short core reset fix signed off at both levels of the base
-=======================================================================
+Run r04: the short core reset fix through sign-off at both levels of the base
+=============================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of main with
 ``build`` linked to an empty folder, at the pinned thread counts (flow 8, ECO
