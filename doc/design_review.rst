@@ -85,7 +85,10 @@ exist yet.
        cycle after the reset ends), ``+test=reset_traffic`` (each reset in
        mid-traffic, and fab reset pulses shorter than a ``fab_clk`` period,
        with no edge or one edge inside, during and just after table
-       accesses)
+       accesses, each aimed at the crossing handshake idle, the request up,
+       or the acknowledge still high, at several phases of the two clocks),
+       and ``make sim-handshake``, the same run with the handshake read inside
+       the RTL, which fails a pulse that falls outside its window
    * - DR-7
      - serious
      - One slice in a long candidate walk or with a full ring uses up its

@@ -1,4 +1,4 @@
-.PHONY: sim sim-one sim-build
+.PHONY: sim sim-one sim-build sim-handshake
 
 SIM_DIR ?= build/sim
 SIM_JOBS ?= 4
@@ -14,7 +14,7 @@ SIM_BIN := $(SIM_DIR)/obj/Vumq_tb
 
 # same build options as the sign-off bench check
 SIM_VERILATOR = verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -O1 -j $(SIM_JOBS)
+  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -O1 -j $(SIM_JOBS) $(SIM_DEFINES)
 
 $(SIM_BIN): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 	@mkdir -p $(SIM_DIR)
@@ -47,3 +47,9 @@ sim-one: $(SIM_BIN)
 	@rm -f $(SIM_DIR)/failed
 	$(call sim_run,$(filter $(TEST):%,$(SIM_RUNS)))
 	@if [ -f $(SIM_DIR)/failed ]; then exit 1; fi
+
+# the fab pulse trials with the crossing handshake read inside the RTL, which the sign-off
+# bench may not do: each pulse must fall in the handshake window that its trial names
+sim-handshake:
+	$(MAKE) --no-print-directory sim-one TEST=reset_traffic SIM_DIR=$(SIM_DIR)/handshake \
+	  SIM_DEFINES=+define+BENCH_HANDSHAKE_PEEK

@@ -14,6 +14,8 @@ module umq_tb;
   // clocks and resets
   real period_ns = 1.111;
   real fab_offset_ns;
+  real fab_stretch_ns = 0.0;
+  realtime core_rise_time = 0.0;
   logic core_clk = 1'b0;
   logic fab_clk = 1'b0;
   logic core_rst_n = 1'b1;
@@ -133,11 +135,21 @@ module umq_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
+  // a stretch lengthens the next low phase of fab_clk, once
   initial begin
     #(period_ns / 100.0);
     #(fab_offset_ns);
-    forever #(period_ns) fab_clk = ~fab_clk;
+    forever begin
+      #(period_ns + fab_stretch_ns);
+      fab_stretch_ns = 0.0;
+      fab_clk = 1'b1;
+      #(period_ns);
+      fab_clk = 1'b0;
+    end
   end
+
+  always @(posedge core_clk)
+    core_rise_time = $realtime;
 
   // stimulus queues
   typedef struct packed {
@@ -567,6 +579,11 @@ module umq_tb;
   bit fab_reset_window = 0;
   int unsigned fab_reset_transfers = 0;
 
+  // crossing handshake at the last fall of fab_rst_n
+  logic fall_request = 1'b0;
+  logic fall_acknowledge = 1'b0;
+  longint fall_fab_cycle = -1;
+
   // slave outputs idle from the fall of fab_rst_n until the reset ends for the block
   function automatic void expect_slave_idle(string when);
     if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
@@ -576,6 +593,11 @@ module umq_tb;
   // a pulse with no fab_clk edge inside resets the slave all the same, so the edge after it is
   // taken as a reset edge and as the first edge after release
   always @(negedge fab_rst_n) begin
+`ifdef BENCH_HANDSHAKE_PEEK
+    fall_request = dut.u_ahb_slave.request;
+    fall_acknowledge = dut.u_ahb_slave.acknowledge_sync;
+`endif
+    fall_fab_cycle = fab_cycle;
     fab_reset_fell = 1;
     fab_reset_window = 1;
     #0.001;
@@ -3140,23 +3162,37 @@ module umq_tb;
     fab_pulse_trials();
   endtask
 
-  // core_rst_n low from fall to rise, each given in periods after the rising edge of core_clk
-  // before it, with the given number of rising edges inside
-  task automatic core_reset_around(int edges, real fall, real rise);
-    longint fall_cycle;
-    @(posedge core_clk);
-    #(period_ns * fall);
-    fall_cycle = cycle;
-    core_rst_n = 1'b0;
-    if (edges == 0) begin
-      #(period_ns * (rise - fall));
+  // reset_n low from fall to rise, each given in clock periods after the rising edge of clock
+  // before it, falling after edge number after of count (0 for the next edge) with the given
+  // number of edges inside
+  task automatic reset_around(string domain, ref logic clock, ref logic reset_n, ref longint count,
+                              input real clock_period, input longint after, input int edges,
+                              input real fall, input real rise);
+    longint fall_edge;
+
+    // called just after edge number after, the pulse falls in the cycle that it began
+    if (after != 0 && count == after) begin
+      #(clock_period * fall);
     end else begin
-      repeat (edges) @(posedge core_clk);
-      #(period_ns * rise);
+      do begin
+        @(posedge clock);
+        #(clock_period * fall);
+      end while (count < after);
     end
-    core_rst_n = 1'b1;
-    if (cycle - fall_cycle != longint'(edges))
-      fail($sformatf("core reset pulse held %0d core_clk edges, expected %0d", cycle - fall_cycle, edges));
+    fall_edge = count;
+    reset_n = 1'b0;
+    if (edges == 0) begin
+      #(clock_period * (rise - fall));
+    end else begin
+      repeat (edges) @(posedge clock);
+      #(clock_period * rise);
+    end
+    reset_n = 1'b1;
+    if (after != 0 && fall_edge != after)
+      fail($sformatf("%s reset pulse fell after %s_clk edge %0d, expected %0d", domain, domain, fall_edge, after));
+    if (count - fall_edge != longint'(edges))
+      fail($sformatf("%s reset pulse held %0d %s_clk edges, expected %0d", domain, count - fall_edge, domain,
+                     edges));
   endtask
 
   function automatic string counter_name(logic [11:0] address);
@@ -3210,7 +3246,7 @@ module umq_tb;
         @(negedge core_clk);
       repeat (gap[trial] - 1) @(posedge core_clk);
 
-      core_reset_around(edges[trial], fall[trial], rise[trial]);
+      reset_around("core", core_clk, core_rst_n, cycle, period_ns, 0, edges[trial], fall[trial], rise[trial]);
       pulse_cycle = cycle;
       resp_hold_low = 0;
 
@@ -3253,48 +3289,69 @@ module umq_tb;
     bench_case = "";
   endtask
 
-  // fab_rst_n low from fall to rise, each given in fab_clk periods after the rising edge of
-  // fab_clk before it, falling after edge number after with the given number of edges inside
-  task automatic fab_reset_around(longint after, int edges, real fall, real rise);
-    real fab_period;
-    longint fall_edge;
-    fab_period = 2.0 * period_ns;
-    do begin
-      @(posedge fab_clk);
-      #(fab_period * fall);
-    end while (fab_cycle < after);
-    fall_edge = fab_cycle;
-    fab_rst_n = 1'b0;
-    if (edges == 0) begin
-      #(fab_period * (rise - fall));
-    end else begin
-      repeat (edges) @(posedge fab_clk);
-      #(fab_period * rise);
-    end
-    fab_rst_n = 1'b1;
-    if (fall_edge != after || fab_cycle - fall_edge != longint'(edges))
-      fail($sformatf("fab reset pulse fell after fab_clk edge %0d, expected %0d, with %0d edges inside, expected %0d",
-                     fall_edge, after, fab_cycle - fall_edge, edges));
-  endtask
-
   localparam logic [7:0] PULSE_WRITE_SET = 8'h5a;
   localparam logic [7:0] PULSE_READ_SET = 8'h5b;
   localparam logic [7:0] PULSE_CHECK_SET = 8'h5c;
   // an access behind a handshake that has not returned to zero: 8 cycles and up to 8 more
   localparam int PULSE_FIRST_CYCLES = 16;
 
+  // crossing handshake windows, as request and synchronized acknowledge
+  localparam int HANDSHAKE_IDLE = 0;
+  localparam int HANDSHAKE_REQUEST = 1;
+  localparam int HANDSHAKE_RETURN = 2;
+
+  function automatic int handshake_window(logic request, logic acknowledge);
+    case ({request, acknowledge})
+      2'b00: return HANDSHAKE_IDLE;
+      2'b10: return HANDSHAKE_REQUEST;
+      2'b01: return HANDSHAKE_RETURN;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic string handshake_name(int window);
+    case (window)
+      HANDSHAKE_IDLE: return "handshake idle";
+      HANDSHAKE_REQUEST: return "request up and not acknowledged";
+      HANDSHAKE_RETURN: return "request down and acknowledge high";
+      default: return "request and acknowledge both high";
+    endcase
+  endfunction
+
+  // stretch one low phase of fab_clk so that its next rising edge comes target core_clk periods
+  // after a rising edge of core_clk, and give the phase reached
+  task automatic fab_phase_to(real target, output real phase);
+    real step;
+    @(posedge fab_clk);
+    step = target - ($realtime - core_rise_time) / period_ns;
+    fab_stretch_ns = period_ns * (step - $floor(step));
+    @(posedge fab_clk);
+    phase = ($realtime - core_rise_time) / period_ns;
+  endtask
+
   // fab reset pulses shorter than a fab_clk period during a table access or just after one, with
-  // traffic on the links. offset counts fab_clk edges from the one that samples the address
-  // phase, or from the one that ends the data phase. In the last two trials a core reset pulse
-  // comes first, so that the core side holds the write until the table clear ends
+  // traffic on the links. window is the state of the crossing handshake that the fall of
+  // fab_rst_n must find. offset counts fab_clk edges from the one that samples the address phase,
+  // or in the return window from the one at which the slave lowers its request and raises
+  // ahb_hreadyout, so that offset 0 there still falls inside the data phase. Each trial starts at
+  // its own phase of the two clocks. In the held trials a core reset pulse comes first, so that
+  // the core side holds the write until the table clear ends
   task automatic fab_pulse_trials();
-    bit writes [14] = '{1, 1, 1, 1, 0, 0, 0, 0, 1, 1, 0, 0, 1, 1};
-    bit ended [14] = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 0, 0};
-    bit held [14] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1};
-    int offset [14] = '{0, 0, 1, 2, 0, 0, 1, 3, 0, 1, 0, 1, 1, 2};
-    int edges [14] = '{0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 1, 0, 0, 1};
-    real fall [14] = '{0.15, 0.6, 0.3, 0.75, 0.2, 0.55, 0.05, 0.9, 0.25, 0.5, 0.7, 0.4, 0.35, 0.65};
-    real rise [14] = '{0.65, 0.35, 0.8, 0.2, 0.55, 0.3, 0.9, 0.4, 0.7, 0.1, 0.45, 0.95, 0.75, 0.25};
+    bit writes [18] = '{1, 1, 1, 1, 0, 0, 0, 0, 1, 1, 0, 0, 1, 0, 1, 0, 1, 1};
+    bit held [18] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1};
+    int offset [18] = '{0, 0, 1, 2, 0, 0, 1, 3, 1, 2, 1, 2, 4, 4, 0, 0, 1, 2};
+    int edges [18] = '{0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 1, 0, 0, 1, 0, 1, 0, 1};
+    real fall [18] = '{0.15, 0.6, 0.3, 0.75, 0.2, 0.55, 0.05, 0.9, 0.25, 0.5, 0.7, 0.4, 0.45, 0.8, 0.1, 0.85,
+                       0.35, 0.65};
+    real rise [18] = '{0.65, 0.35, 0.8, 0.2, 0.55, 0.3, 0.9, 0.4, 0.7, 0.1, 0.45, 0.95, 0.85, 0.15, 0.6, 0.5,
+                       0.75, 0.25};
+    int window [18] = '{HANDSHAKE_IDLE, HANDSHAKE_IDLE, HANDSHAKE_REQUEST, HANDSHAKE_REQUEST,
+                        HANDSHAKE_IDLE, HANDSHAKE_IDLE, HANDSHAKE_REQUEST, HANDSHAKE_REQUEST,
+                        HANDSHAKE_RETURN, HANDSHAKE_RETURN, HANDSHAKE_RETURN, HANDSHAKE_RETURN,
+                        HANDSHAKE_REQUEST, HANDSHAKE_REQUEST, HANDSHAKE_RETURN, HANDSHAKE_RETURN,
+                        HANDSHAKE_REQUEST, HANDSHAKE_REQUEST};
+    real target [18] = '{0.1, 0.6, 0.35, 0.85, 0.2, 0.7, 0.45, 0.95, 0.15, 0.4, 0.65, 0.9, 0.55, 0.05, 0.25, 0.75,
+                         0.3, 0.8};
     logic [63:0] old_word;
     logic [63:0] new_word;
     logic [63:0] seen;
@@ -3305,9 +3362,13 @@ module umq_tb;
     logic [7:0] first_tag;
     longint after;
     int unsigned transfers_before;
-    int unsigned transfers [14];
+    int unsigned transfers [18];
     int unsigned window_transfers;
+    int found;
+    real phase;
+    bit ended;
     bit performed;
+    bit first_busy;
     string access;
 
     bench_case = "fab_pulse";
@@ -3321,13 +3382,12 @@ module umq_tb;
     model.table_word[PULSE_CHECK_SET] = {32'h0, check_value};
     generator_on = 1;
     window_transfers = 0;
-    for (int trial = 0; trial < 14; trial++) begin
-      // the access starts with the crossing idle
+    for (int trial = 0; trial < 18; trial++) begin
       while (ahb_queue.size() != 0 || data_active)
         @(negedge fab_clk);
       repeat (12) @(negedge fab_clk);
       if (held[trial]) begin
-        core_reset_around(0, 0.3, 0.6);
+        reset_around("core", core_clk, core_rst_n, cycle, period_ns, 0, 0, 0.3, 0.6);
         @(negedge core_clk);
         while (core_logic_reset)
           @(negedge core_clk);
@@ -3335,55 +3395,82 @@ module umq_tb;
       end
       old_word = model.table_word[PULSE_WRITE_SET];
       new_word = {random_word() & 32'hfeff_ffdf, random_word() & 32'hfffb_ffff};
-      if (held[trial]) begin
+      if (held[trial])
         new_word[31:0] = '0;
-        tag = ahb_issue(1'b1, 12'h804 + 12'(8 * PULSE_WRITE_SET), new_word[63:32]);
-      end else if (writes[trial]) begin
+      else if (writes[trial])
         ahb_write(12'h800 + 12'(8 * PULSE_WRITE_SET), new_word[31:0]);
+
+      // the access starts with the crossing idle, at the phase of the trial
+      if (writes[trial] && !held[trial])
         repeat (12) @(negedge fab_clk);
+      fab_phase_to(target[trial], phase);
+      @(negedge fab_clk);
+      if (writes[trial])
         tag = ahb_issue(1'b1, 12'h804 + 12'(8 * PULSE_WRITE_SET), new_word[63:32]);
-      end else begin
+      else
         tag = ahb_issue(1'b0, 12'h800 + 12'(8 * PULSE_READ_SET), '0);
-      end
-      if (ended[trial]) begin
-        while (!(data_active && data_phase.tag == tag && ahb_hreadyout === 1'b1))
-          @(negedge fab_clk);
+
+      // the slave lowers its request at the edge that raises ahb_hreadyout
+      if (window[trial] == HANDSHAKE_RETURN) begin
+        do begin
+          @(posedge fab_clk);
+          #0.001;
+        end while (!(data_active && data_phase.tag == tag && ahb_hreadyout === 1'b1));
+        after = fab_cycle + longint'(offset[trial]);
       end else begin
         while (!(address_active && address_phase.tag == tag))
           @(negedge fab_clk);
+        after = fab_cycle + 1 + longint'(offset[trial]);
       end
-      after = fab_cycle + 1 + longint'(offset[trial]);
+      ended = window[trial] == HANDSHAKE_RETURN && offset[trial] > 0;
       if (held[trial])
         access = "TABLE_HI write in the table clear";
       else if (writes[trial])
         access = "TABLE_HI write";
       else
         access = "TABLE_LO read";
-      if (ended[trial])
-        access = $sformatf("%s, pulse %0d edges after its data phase ended", access, offset[trial]);
-      else
+      if (window[trial] != HANDSHAKE_RETURN)
         access = $sformatf("%s, pulse %0d edges after its address phase", access, offset[trial]);
+      else if (ended)
+        access = $sformatf("%s, pulse %0d edges after its request fell, data phase ended", access, offset[trial]);
+      else
+        access = $sformatf("%s, pulse %0d edges after its request fell, data phase not ended", access,
+                           offset[trial]);
 
       // the pulse, then a read in the first cycle after the reset ends
       transfers_before = fab_reset_transfers;
-      fab_reset_around(after, edges[trial], fall[trial], rise[trial]);
+      reset_around("fab", fab_clk, fab_rst_n, fab_cycle, 2.0 * period_ns, after, edges[trial], fall[trial],
+                   rise[trial]);
+`ifdef BENCH_HANDSHAKE_PEEK
+      found = handshake_window(fall_request, fall_acknowledge);
+      if (found != window[trial])
+        fail($sformatf("trial %0d (%s): fab_rst_n fell after fab_clk edge %0d with request %b and synchronized acknowledge %b, expected %s",
+                       trial, access, fall_fab_cycle, fall_request, fall_acknowledge, handshake_name(window[trial])));
+`endif
       @(posedge fab_clk);
       @(negedge fab_clk);
       if (writes[trial])
         first_tag = ahb_issue(1'b0, 12'h804 + 12'(8 * PULSE_WRITE_SET), '0);
       else
         first_tag = ahb_issue(1'b0, 12'h800 + 12'(8 * PULSE_CHECK_SET), '0);
+
+      // the handshake as the first access finds it at the end of its first data cycle
+`ifdef BENCH_HANDSHAKE_PEEK
+      while (!(address_active && address_phase.tag == first_tag) && ahb_state[first_tag] == 0)
+        @(negedge fab_clk);
+      @(negedge fab_clk);
+      first_busy = dut.u_ahb_slave.request === 1'b1 || dut.u_ahb_slave.acknowledge_sync === 1'b1;
+`endif
       ahb_wait(first_tag);
       transfers[trial] = fab_reset_transfers - transfers_before;
       window_transfers += transfers[trial];
 
-      // a write is performed whole if its request went up, which with the crossing idle is at
-      // the edge after its address phase
-      performed = ended[trial] || offset[trial] > 0;
-      if (!ended[trial] && ahb_state[tag] != 2)
+      // a write is performed whole if its request went up before the reset, which then finds the
+      // handshake busy
+      performed = window[trial] != HANDSHAKE_IDLE;
+      if (!ended && ahb_state[tag] != 2)
         fail($sformatf("trial %0d (%s): the access ended before the pulse", trial, access));
-      if (ended[trial] && (ahb_state[tag] != 1 || ahb_error[tag] ||
-                           (!writes[trial] && ahb_rdata[tag] !== read_value)))
+      if (ended && (ahb_state[tag] != 1 || ahb_error[tag] || (!writes[trial] && ahb_rdata[tag] !== read_value)))
         fail($sformatf("trial %0d (%s): state %0d error %b read %h", trial, access, ahb_state[tag], ahb_error[tag],
                        ahb_rdata[tag]));
       expected = !writes[trial] ? check_value : performed ? new_word[63:32] : old_word[63:32];
@@ -3397,6 +3484,11 @@ module umq_tb;
       else if (!held[trial] && ahb_waits[first_tag] + 1 > PULSE_FIRST_CYCLES)
         fail($sformatf("trial %0d (%s): first access after it took %0d fab_clk cycles, more than %0d", trial, access,
                        ahb_waits[first_tag] + 1, PULSE_FIRST_CYCLES));
+`ifdef BENCH_HANDSHAKE_PEEK
+      if (window[trial] == HANDSHAKE_REQUEST && !first_busy)
+        fail($sformatf("trial %0d (%s): the handshake of the interrupted access was idle when the first access after the reset began",
+                       trial, access));
+`endif
       if (writes[trial]) begin
         ahb_read(12'h800 + 12'(8 * PULSE_WRITE_SET), seen[31:0]);
         ahb_read(12'h804 + 12'(8 * PULSE_WRITE_SET), seen[63:32]);
@@ -3405,8 +3497,15 @@ module umq_tb;
                          PULSE_WRITE_SET, seen, performed ? "new" : "old", old_word, new_word));
         model.table_word[PULSE_WRITE_SET] = seen;
       end
-      $display("fab pulse trial %0d: %s, %0d edges inside, low from %0.2f to %0.2f, first access in %0d cycles, %0d link transfers in the reset",
-               trial, access, edges[trial], fall[trial], rise[trial], ahb_waits[first_tag] + 1, transfers[trial]);
+`ifdef BENCH_HANDSHAKE_PEEK
+      $display("fab pulse trial %0d: %s, phase %0.2f, %0d edges inside, low from %0.2f to %0.2f, fell with %s, first access found the handshake %s and took %0d cycles, %0d link transfers in the reset",
+               trial, access, phase, edges[trial], fall[trial], rise[trial], handshake_name(found),
+               first_busy ? "busy" : "idle", ahb_waits[first_tag] + 1, transfers[trial]);
+`else
+      $display("fab pulse trial %0d: %s, phase %0.2f, %0d edges inside, low from %0.2f to %0.2f, aimed at %s, first access took %0d cycles, %0d link transfers in the reset",
+               trial, access, phase, edges[trial], fall[trial], rise[trial], handshake_name(window[trial]),
+               ahb_waits[first_tag] + 1, transfers[trial]);
+`endif
     end
     generator_on = 0;
     if (window_transfers == 0)

@@ -90,14 +90,16 @@ had a miss under them, were removed (d10d7f1).
   both levels of both revisions, with the sign-off's equivalence results
   (pass at every level).
 - The top bench checks the link outputs low from the fall of `core_rst_n`
-  and the slave's outputs idle from the fall of `fab_rst_n`, runs 14
-  `fab_rst_n` pulses shorter than a clock period inside `reset_traffic`, and
-  `wait_quiet` restores the settings that it clears. Each new check was seen
-  to fail on a changed copy of the RTL or bench, and `make ci` on main passes
-  bench, coverage and mutants at both levels (slice 86.7%, top 96.7%). Run
-  r04's full sign-off ran the bench before these changes (d9da096); with
-  them, `signoff run --only bench,gatesim` on r04's netlists passes at both
-  levels (970d3b4), and run r05's ECO sign-offs ran the bench with them.
+  and the slave's outputs idle from the fall of `fab_rst_n`, and
+  `wait_quiet` restores the settings that it clears. `reset_traffic` puts 18
+  `fab_rst_n` pulses shorter than a clock period during and just after table
+  accesses, each at a clock phase of its own and aimed at the crossing
+  handshake idle, the request up, or the request down with the acknowledge
+  still high. `make sim-handshake` runs it with the handshake read inside the
+  RTL, passes, and fails when one pulse is moved by an edge. Each of these
+  checks was seen to fail on a changed copy of the RTL or bench. With these
+  trials, `signoff run --only bench,gatesim` on run r06's base top passes,
+  and the top's bench, coverage and mutants stay at 99.3% and 96.7%.
 
 ## Open
 
@@ -106,8 +108,15 @@ had a miss under them, were removed (d10d7f1).
   again at signoff 1.6d with the same figures); the own solver gives 1.70%.
 - A full `make signoff` from an empty build folder at one commit of release
   1.1 has not run; its results come from runs r04 and r05 in one build folder.
-- The extended bench's fab pulse trials: the pulses just after an access do
-  not meet the request handshake, and one clock phase is used.
+- The fab pulse trials of `reset_traffic` leave some cases out. No pulse
+  falls in the one `fab_clk` cycle in which the request and the
+  synchronized acknowledge are both high. The window check reads inside the
+  RTL, so it runs in `make sim-handshake` alone, and not in the sign-off
+  bench or on netlists. At the 2:1 clock ratio the phase sweep moves only
+  core-side timing inside each window, and the core reset pulse trials and
+  `ahb_reset` use one phase. The slave's wait for a stale acknowledge after a
+  fab reset is reached only by the trials in the request window, and no
+  mutant of it was run.
 - The assertion guard of seven slice modules is not merged; an insert burst
   to one slice under ECO A stalls the link for 501 cycles (Design review,
   E-2).
@@ -123,6 +132,7 @@ with numpy and scipy (`make ir-top` installs them).
 | Command | What it does |
 |---|---|
 | `make sim`, `make model` | the top bench's twelve runs; the Murphi models |
+| `make sim-handshake` | `reset_traffic` with each fab pulse checked against the crossing handshake |
 | `make slice-final`, `make top-final` | each level's flow to GDS |
 | `make eco-slice-a`, `eco-slice-ab`, `eco-top-b` | the ECO stages on the routed bases |
 | `make eco-check-*`, `make clock-wires-*` | ECO proofs; clock wires against the base |
