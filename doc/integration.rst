@@ -185,12 +185,13 @@ slices are signed off in each slice's own run and in the project's flat timing.
 Misses and estimates
 --------------------
 
-In release 1.1 the slice of each revision is signed off (SIGNOFF PASS), and
-each revision's top is open only on the sign-off command's static drop, which
-the project lists as a fault of the command. The base comes from run r04 and
-the ECO revision from run r05, in one build folder; a full ``make signoff``
-from an empty build folder has not run at one commit of this release. What is
-open or estimated:
+In release 1.1 the slice of each revision is SIGNOFF PASS, and each
+revision's top is open only on the sign-off command's static drop, which the
+project lists as a fault of the command, so the release is not signed off.
+The base comes from run r04 and the ECO revision from run r05. Run r06, one
+``make signoff`` from an empty build folder at one commit, rebuilt the same
+databases byte for byte and repeated their figures. What is open or
+estimated:
 
 ====================================  ============================================
 Miss or estimate                      Figure (run r04 unless named)

@@ -134,3 +134,14 @@ Records: :doc:`p04_eco_pin_access`, :doc:`r05_eco_revision`.
   passes. Release 1.1 is made from
   runs r04 and r05.
 - ``make clock-wires-fault`` is seen to fail on its faulty copy.
+
+Run r06
+-------
+
+Records: :doc:`r06_one_commit`.
+
+- One ``make signoff`` from an empty build folder at one commit (15e2158)
+  rebuilt both revisions of both levels with the same databases as runs r04
+  and r05, byte for byte, and the same sign-off figures. Both slices are
+  SIGNOFF PASS and both tops SIGNOFF OPEN on the two ``tool:`` drop rows
+  alone, so release 1.1 is not signed off.

@@ -78,3 +78,4 @@ the stage did not produce the figure.
    "p03", "umq_slice", "probe of ECO B after A on r04's ECO A: new cells kept off kept clock wires, router calls cut at 16 passes; stopped with 1 marker (a rerouted net at a new cell's input pin under a clock wire, found in p04)", "-", "-", "-", "-", "-", "-", "1 (router)", ":doc:`p03_eco_clock_wires`"
    "p04", "umq_slice", "router calls on p03's last database: the clock leaf routed again clears the marker (not adopted, clock wires are kept), 33 signal nets around it do not; the placement guard then also moves new cells with M1 pins under clock wires", "-", "-", "-", "-", "-", "-", "0 and 1 (router)", ":doc:`p04_eco_pin_access`"
    "r05", "both", "ECO part of make signoff on r04's build (028697a, then 4dba785 with the stitch call that keeps the leaves in view): ECO slice SIGNOFF PASS, ECO top SIGNOFF OPEN on the two tool drop rows; ECO proofs, own checks and hand-off pass", "111,894 at synthesis", "4,909.7 and 1,702.9", "+0.005", "0", "+0.004", "0", "0", ":doc:`r05_eco_revision`"
+   "r06", "both", "make signoff at 15e2158 from an empty build folder: every routed database equal to r04's and r05's; base and ECO slice SIGNOFF PASS, base and ECO top SIGNOFF OPEN on the two tool drop rows; own checks pass", "110,552 and 111,894 at synthesis", "4,893.1 and 1,701.1", "+0.006", "0", "+0.004", "0", "0", ":doc:`r06_one_commit`"

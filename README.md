@@ -25,19 +25,21 @@ and the top bench's `reset_traffic` run checks such pulses.
 Release 1.1 is **not signed off**: the base and ECO slices are SIGNOFF
 PASS, and the base and ECO tops are SIGNOFF OPEN on their two `tool:` drop
 rows only (`signoff/pending`, listed as a fault of the command), with every
-own check passing. The base results come from run r04 (commits 0baf761 to
-d10d7f1, whose RTL and base flow equal the tag's) and the ECO results from
-run r05 (4dba785, whose flow equals the tag's), in one build folder; a full
-`make signoff` from an empty build folder has not run at one commit of this
-release.
+own check passing. These results come from run r06, one `make signoff` from
+an empty build folder at 15e2158, whose RTL and flow equal the tag's. Its
+databases are byte for byte those of runs r04 (base) and r05 (ECO
+revision), which first gave these figures, and the figures below name those
+runs. The top bench has changed since 15e2158 (fab pulse trials); on r06's
+base top it passes on the RTL and both netlists.
 
 <img src="runs/r05_top_eco.png" width="320" alt="umq_top of the ECO revision routed in run r05">
 
 ## Targets and results
 
-The base column is from run r04 and the ECO column from run r05. Setup at SS with 5% derates
-and 35 ps uncertainty, hold at FF, from the `signoff` command unless a make
-target is named. A miss is marked **miss**.
+The base column is from run r04 and the ECO column from run r05, and run
+r06 repeated both. Setup at SS with 5% derates and 35 ps uncertainty, hold
+at FF, from the `signoff` command unless a make target is named. A miss is
+marked **miss**.
 
 | Target | Goal | Base (r04) | ECO revision, A then B (r05) |
 |---|---|---|---|
@@ -67,6 +69,9 @@ had a miss under them, were removed (d10d7f1).
 
 - Both revisions of release 1.0 (run r02), with every own check, the
   hand-off views and the ECO proofs.
+- One `make signoff` of release 1.1 from an empty build folder (run r06 at
+  15e2158) rebuilt every database of runs r04 and r05 byte for byte and
+  repeated their sign-off figures and own checks.
 - A `core_rst_n` pulse of any width resets the whole core domain (RTL at
   aa757d2; bench `reset_traffic` with ten short pulses fails before the fix
   and passes after it, on the base and on ECO A then B, in a -O0 Verilator
@@ -88,7 +93,9 @@ had a miss under them, were removed (d10d7f1).
   routed again, as it should (run r05).
 - `make handoff-base` (r04) and `make handoff-eco` (r05) wrote every view of
   both levels of both revisions, with the sign-off's equivalence results
-  (pass at every level).
+  (pass at every level). In run r06's folder `make handoff` wrote the same
+  LEF, Liberty, netlist and SDC files; its SPEF and GDS files differ only in
+  their dates.
 - The top bench checks the link outputs low from the fall of `core_rst_n`
   and the slave's outputs idle from the fall of `fab_rst_n`, and
   `wait_quiet` restores the settings that it clears. `reset_traffic` puts 18
@@ -105,9 +112,8 @@ had a miss under them, were removed (d10d7f1).
 
 - The top's static drop at both revisions: the command's model joins each
   slice's current at one column (`signoff/pending`, `tool:` rows, tried
-  again at signoff 1.6d with the same figures); the own solver gives 1.70%.
-- A full `make signoff` from an empty build folder at one commit of release
-  1.1 has not run; its results come from runs r04 and r05 in one build folder.
+  again at signoff 1.6d and in run r06 with the same figures); the own
+  solver gives 1.70%.
 - The fab pulse trials of `reset_traffic` leave some cases out. No pulse
   falls in the one `fab_clk` cycle in which the request and the
   synchronized acknowledge are both high. The window check reads inside the
@@ -117,6 +123,10 @@ had a miss under them, were removed (d10d7f1).
   `ahb_reset` use one phase. The slave's wait for a stale acknowledge after a
   fab reset is reached only by the trials in the request window, and no
   mutant of it was run.
+- The ECO stage's scripts: the stitch net name is built both in
+  `flow/lib/eco_route.tcl` and in `flow/lib/eco_apply.tcl`, which rely on the
+  same order of the stitches, and three procedures parse the router's report
+  each on its own.
 - The assertion guard of seven slice modules is not merged; an insert burst
   to one slice under ECO A stalls the link for 501 cycles (Design review,
   E-2).
