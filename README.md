@@ -151,5 +151,5 @@ with numpy and scipy (`make ir-top` installs them).
 | `make ci` | the landing checks |
 
 The test command is `.ci/run`, which installs what it uses and runs `make
-ci` (576 s on f3055d1 with HOME unset and an empty build folder). Build output
+ci` (448 s on cc4c6b4 with HOME unset and an empty build folder). Build output
 goes to `build/`, which may be a link to a cache folder.
