@@ -579,10 +579,12 @@ module umq_tb;
   bit fab_reset_window = 0;
   int unsigned fab_reset_transfers = 0;
 
+`ifdef BENCH_HANDSHAKE_PEEK
   // crossing handshake at the last fall of fab_rst_n
   logic fall_request = 1'b0;
   logic fall_acknowledge = 1'b0;
   longint fall_fab_cycle = -1;
+`endif
 
   // slave outputs idle from the fall of fab_rst_n until the reset ends for the block
   function automatic void expect_slave_idle(string when);
@@ -596,8 +598,8 @@ module umq_tb;
 `ifdef BENCH_HANDSHAKE_PEEK
     fall_request = dut.u_ahb_slave.request;
     fall_acknowledge = dut.u_ahb_slave.acknowledge_sync;
-`endif
     fall_fab_cycle = fab_cycle;
+`endif
     fab_reset_fell = 1;
     fab_reset_window = 1;
     #0.001;
@@ -3364,12 +3366,15 @@ module umq_tb;
     int unsigned transfers_before;
     int unsigned transfers [18];
     int unsigned window_transfers;
-    int found;
     real phase;
     bit ended;
     bit performed;
-    bit first_busy;
     string access;
+    string landing;
+`ifdef BENCH_HANDSHAKE_PEEK
+    int found;
+    bit first_busy;
+`endif
 
     bench_case = "fab_pulse";
     read_value = random_word() & 32'hfffb_ffff;
@@ -3498,14 +3503,14 @@ module umq_tb;
         model.table_word[PULSE_WRITE_SET] = seen;
       end
 `ifdef BENCH_HANDSHAKE_PEEK
-      $display("fab pulse trial %0d: %s, phase %0.2f, %0d edges inside, low from %0.2f to %0.2f, fell with %s, first access found the handshake %s and took %0d cycles, %0d link transfers in the reset",
-               trial, access, phase, edges[trial], fall[trial], rise[trial], handshake_name(found),
-               first_busy ? "busy" : "idle", ahb_waits[first_tag] + 1, transfers[trial]);
+      landing = $sformatf("fell with %s, first access found the handshake %s and", handshake_name(found),
+                          first_busy ? "busy" : "idle");
 `else
-      $display("fab pulse trial %0d: %s, phase %0.2f, %0d edges inside, low from %0.2f to %0.2f, aimed at %s, first access took %0d cycles, %0d link transfers in the reset",
-               trial, access, phase, edges[trial], fall[trial], rise[trial], handshake_name(window[trial]),
-               ahb_waits[first_tag] + 1, transfers[trial]);
+      landing = $sformatf("aimed at %s, first access", handshake_name(window[trial]));
 `endif
+      $display("fab pulse trial %0d: %s, phase %0.2f, %0d edges inside, low from %0.2f to %0.2f, %s took %0d cycles, %0d link transfers in the reset",
+               trial, access, phase, edges[trial], fall[trial], rise[trial], landing, ahb_waits[first_tag] + 1,
+               transfers[trial]);
     end
     generator_on = 0;
     if (window_transfers == 0)
